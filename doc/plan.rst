@@ -1,0 +1,844 @@
+====================================
+Capoeira-CR Design Specification
+====================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Capoeira-CR is the code-aided frequency and phase estimator of a return-link
+burst demodulator. A burst of up to 1,024 samples enters on the west edge and is
+held in the sample store. For each decoder iteration the decoder returns one soft
+symbol for each sample on the east edge. The block multiplies each sample by its
+conjugate soft symbol, which strips the modulation and leaves the residual
+carrier, and finds the carrier's frequency and phase from those products. It then
+sends the whole burst back east, derotated by the new estimates. The register
+port on the north edge sets the number of iterations and reads the estimates.
+What is seen at the ports and registers is given in the Capoeira-CR Interface
+Specification.
+
+The block is hardened as one flat level in sky130hd, with the top module
+``capoeira_cr`` and eight OpenRAM macros, and the chip top places it four times.
+It is planned at about 38,000 instances. The parameter ``LANES`` sets the number
+of product lanes and of derotator lanes. It is 2, and 1 is also legal. A third
+lane is not built, because the sample store gives two samples a cycle and a third
+lane would shorten no pass.
+
+Each iteration after the first makes four passes over the stored burst, which
+Table 1 lists in order.
+
+.. table:: Table 1. Passes of an iteration
+
+   ========== ================================ ============================ ======================================
+   Pass       Reads                            Writes                       Units
+   ========== ================================ ============================ ======================================
+   Arrival    soft symbols from the east port, soft store, spectrum store   ``soft_intake``, ``product_lane``
+              samples
+
+   Transform  spectrum store                   spectrum store, then F       ``fft_engine``, ``peak_search``
+
+   Phase      samples, soft store              phase sums, then P           ``product_lane``, ``derotator_lane``,
+                                                                            ``phase_estimator``
+
+   Output     samples                          east port                    ``derotator_lane``, ``east_output``
+   ========== ================================ ============================ ======================================
+
+Iteration 0 is the output pass alone, with the derotators bypassed. The
+``sequencer`` runs the passes and the ``reg_port`` holds the registers.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks, each named after its port, and two modes, which Table 2
+gives.
+
+.. table:: Table 2. Modes
+
+   ======= ================== ============================ ============= =========== ================
+   Mode    ``clk_core``       ``clk_reg``                  ``test_mode`` ``scan_en`` Resets
+   ======= ================== ============================ ============= =========== ================
+   func    12.658 ns (79 MHz) 50 ns (20 MHz), asynchronous 0             0           as applied
+                              to ``clk_core``
+
+   shift   40 ns (25 MHz)     40 ns (25 MHz)               1             1           held inactive
+   ======= ================== ============================ ============= =========== ================
+
+Setup is timed at ss, 1.60 V, 100 C, and hold at ss and at ff, 1.95 V, -40 C, with
+extracted parasitics. All clocks carry 0.38 ns of setup uncertainty and 40 ps
+of hold uncertainty in both modes. On-chip variation is 5% early and late on cells
+and nets, and 10% on the SRAMs, because their only timing view is typical. Every
+timing figure of an SRAM path is therefore an estimate.
+
+The clocks meet only in the register port and in the interrupt. Each crossing has
+a ``set_max_delay -ignore_clock_latency`` of 10 ns and a false path for hold. The
+crossings are the request and acknowledge of the register port, each through a
+two-flop synchronizer, the interrupt through a two-flop synchronizer, and the held
+address, write data, write flag and read data. The held fields cross as qualified
+data, because they are steady while the request or acknowledge that qualifies
+them is high. The reset pins are asynchronous inputs and carry the same 10 ns
+bound.
+
+Each domain has its own reset, asserted asynchronously and released by a two-flop
+synchronizer in that domain. With ``test_mode`` = 1 the synchronizer is bypassed.
+The rules that the ports show, including each reset's minimum length, are in the
+Interface Specification, section 7.
+
+Memories
+========
+
+The stores use eight OpenRAM macros, each with one read-write port (port 0) and
+one read port (port 1). Table 3 gives them.
+
+.. table:: Table 3. Memory macros
+
+   ========= ===================================== ============== ====== ============================= ========================================
+   Store     Macro                                 Size (um)      Count  Word                          Use of the ports
+   ========= ===================================== ============== ====== ============================= ========================================
+   Sample    ``sky130_sram_2kbyte_1rw1r_32x512_8`` 683.1 x 416.5  2      ``{8'h00, q[11:0], i[11:0]}`` Port 0 writes from the west and reads
+                                                                                                       for the passes. Port 1 faces the west
+                                                                                                       edge and is tied off.
+
+   Soft      ``sky130_sram_1kbyte_1rw1r_8x1024_8`` 455.3 x 446.5  2      I in one bank, Q in the other Port 0 writes from the east and reads.
+                                                                                                       Port 1 reads, so two symbols can be read
+                                                                                                       a cycle.
+
+   Spectrum  ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.8 x 397.5  4      ``{q[15:0], i[15:0]}``        Port 0 writes and port 1 reads.
+   ========= ===================================== ============== ====== ============================= ========================================
+
+Sample n of a burst is stored in sample bank n[0] at row n[9:1], so two
+consecutive samples are read in one cycle. Soft symbol j is stored at row j of
+both soft banks. Spectrum address a is stored in bank 2*a[9] + parity(a[9:0]) at
+row a[8:1]. The two operands of a radix-2 butterfly differ in one address
+bit, so they differ in parity and always lie in different banks, and so do the
+pair of bins that the peak search reads in a cycle.
+
+An OpenRAM macro puts read data out half a cycle after the rising edge that takes
+the request. The data is registered at the next rising edge, behind at most a
+bank select, by a flop placed beside the macro's pins. In the wrapper a request
+that is stable before rising edge E1 gives its read data after E2, and a write
+takes effect at E1. The typical view puts the data out less than 0.5 ns after the
+falling edge, which leaves most of the half cycle. That figure is an estimate.
+
+Units
+=====
+
+Table 4 gives the units with their planned sizes at LANES = 2 and the clock group
+of each. The sizes are planned and will be replaced by the synthesized figures.
+
+.. table:: Table 4. Units
+
+   ====================== ================================================== ============= =========
+   Unit                   Function                                           Cells         Group
+   ====================== ================================================== ============= =========
+   ``sample_intake``      West handshake, burst length, sample-store writes  600           intake
+
+   ``soft_intake``        East input handshake, soft-store writes            400           soft
+
+   ``product_lane``       Sample times conjugate soft symbol, rounded to 16  2 x 2,200     lanes
+                          bits, one for each lane
+
+   ``fft_engine``         Stage and address generation, bank crossbar, block 2,000         fft
+                          floating point
+
+   ``fft_butterfly``      16 x 16 complex multiply, add and subtract,        7,500         fft
+                          scaling
+
+   ``twiddle_rom``        Quarter-wave table, 256 x 2 x 16 bits              2,500         fft
+
+   ``peak_search``        Two bin-power units, running maximum, three-point  4,000         peak
+                          refinement and divider
+
+   ``phase_estimator``    Sums of the rotated products, vectoring CORDIC     2,500         phase
+
+   ``derotator_lane``     NCO and rotation CORDIC, one for each lane, used   2 x 4,500     lanes
+                          in the phase and output passes
+
+   ``east_output``        Beat packing and side band                         800           output
+
+   ``sequencer``          Burst and iteration control                        1,200         free
+
+   ``reg_port``           North handshake, synchronizers, register file      2,500         free
+
+   Total                                                                     about 37,500
+   ====================== ================================================== ============= =========
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sample_ram``,
+``soft_ram``, ``spectrum_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+Datapath units do not stall. Each has a fixed latency and passes a valid bit, and
+the control units handle back-pressure from the east port by credits.
+
+The multipliers are column-compression trees with a parallel-prefix final adder
+("Arithmetic Arrays for Reconfigurable Fabrics", sections 3.1.5 and 3.2.4), each
+split into a compression stage and a final-adder stage (section 6).
+Two loops must close in one cycle: the running maximum of bin power and the NCO
+phase step. Each is one compare or one 24-bit add that feeds its register,
+and nothing else sits in the loop.
+
+Iteration schedule
+==================
+
+An iteration is counted from the first soft symbol accepted to the last corrected
+beat sent, with a full burst and both neighbours always ready. Table 5 derives its
+length at LANES = 2.
+
+.. table:: Table 5. Iteration cycles, full burst
+
+   +--------------------------------------------------------+-------------------+------------+
+   | Step                                                   | Cycles            | Total      |
+   +========================================================+===================+============+
+   | Soft symbols arrive one a cycle, products are written  | 1,024 + 8         | 1,032      |
+   | as they arrive, then the product pipeline drains       |                   |            |
+   +--------------------------------------------------------+-------------------+------------+
+   | FFT, 10 stages of 512 butterflies, pipeline drained    | 10 x (512 + 12)   | 5,240      |
+   | between stages because each stage reads what the last  |                   |            |
+   | one wrote                                              |                   |            |
+   +--------------------------------------------------------+-------------------+------------+
+   | Peak search on the last stage's outputs, two bins a    | drain of 6        | 6          |
+   | cycle, overlapped with that stage                      |                   |            |
+   +--------------------------------------------------------+-------------------+------------+
+   | Refinement, three bin reads and one division           | 40                | 40         |
+   +--------------------------------------------------------+-------------------+------------+
+   | Phase pass, two products a cycle, rotated and summed   | 512 + 16          | 528        |
+   +--------------------------------------------------------+-------------------+------------+
+   | Vectoring CORDIC, 18 steps                             | 20                | 20         |
+   +--------------------------------------------------------+-------------------+------------+
+   | Output pass, two samples a beat                        | 512 + 16          | 528        |
+   +--------------------------------------------------------+-------------------+------------+
+   | Iteration                                              |                   | 7,394      |
+   +--------------------------------------------------------+-------------------+------------+
+
+The iteration takes 7,394 cycles against the budget of 8,000, a margin of 7.6%.
+At LANES = 1 the phase and output passes take 1,024 + 16 cycles each and the
+iteration 8,418 cycles, so the budget holds at LANES = 2 only.
+
+Timing budgets
+==============
+
+Logic per stage
+---------------
+
+A register-to-register stage at 79 MHz at the slow corner leaves the logic time
+of Table 6. The flop figures are those of ``sky130_fd_sc_hd__dfxtp`` in the ss
+Liberty view.
+
+.. table:: Table 6. Logic budget of one stage
+
+   ================================================ ==========
+   Item                                             ns
+   ================================================ ==========
+   Period                                           12.658
+   Setup uncertainty                                -0.380
+   On-chip variation, 5% of about 12.3 ns           -0.615
+   Clock to output                                  -0.900
+   Setup                                            -0.300
+   Logic                                            about 10.5
+   ================================================ ==========
+
+A full adder takes about 1.2 ns at ss, so a stage holds at most eight adder
+levels (9.6 ns) and keeps about 0.9 ns for wires and fanout. Every multiplier is
+therefore split into a compression stage and a final-adder stage, and SRAM read
+data is registered before any logic but a bank select.
+
+Ports
+-----
+
+The port delays of the Capoeira-CR Integration Notes, section 4, count from the
+mean clock arrival at the port flops. Table 7 gives the time left inside the
+block after the outside delay and the setup uncertainty.
+
+.. table:: Table 7. Time inside the block at the ports
+
+   ====================== ============== ========== ============ ========================================
+   Ports                  Clock          Outside    Inside       Use of the inside time
+   ====================== ============== ========== ============ ========================================
+   ``smp_*``              12.658 ns      4.4 ns     7.88 ns      Pin to first flop, through the handshake
+                                                                 logic
+
+   ``dec_*`` inputs       12.658 ns      6.3 ns     5.98 ns      Pin to first flop, through the handshake
+                                                                 logic
+
+   ``dec_*`` outputs      12.658 ns      6.3 ns     5.98 ns      Clock to output (0.9 ns), output buffer
+                                                                 and the wire to a 30 fF load
+
+   ``reg_*``              50 ns          20 ns      29.62 ns     Pin to the edge flop, or edge flop to
+                                                                 pin
+
+   All, shift mode        40 ns          10 ns      29.62 ns     Scan ports
+   ====================== ============== ========== ============ ========================================
+
+Every output leaves from a flop, and the east ports have the least time, so the
+east port flops are placed in the east gap beside their pins.
+
+Register port
+-------------
+
+The north inputs are taken by ``clk_reg`` flops at the edge and the north outputs
+leave ``clk_reg`` flops, so every path across the clocks runs flop to flop and is
+bound only by its 10 ns maximum delay.
+
+Number formats
+==============
+
+Table 8 gives the formats. Signed quantities are two's complement.
+
+.. table:: Table 8. Number formats
+
+   ======================== ======================================================================
+   Quantity                 Format
+   ======================== ======================================================================
+   Sample I, Q              12-bit signed
+
+   Soft symbol I, Q         8-bit signed
+
+   Product and bin I, Q     16-bit signed, with one block exponent E (0 to 20) for the transform
+
+   Twiddle                  16-bit signed, scaled by 2^14
+
+   Bin power                33-bit unsigned
+
+   Frequency F              20-bit signed, cycles per symbol times 2^20
+
+   Phase P                  16-bit unsigned, turns times 2^16
+
+   NCO phase and step       24-bit unsigned, turns times 2^24
+
+   Rotated product          18-bit signed
+
+   Phase sums               28-bit signed
+
+   Corrected sample I, Q    12-bit signed, rounded and saturated
+
+   Estimate registers       the estimate with the 4-bit iteration and the 8-bit burst number that
+                            made it, in one 32-bit word
+   ======================== ======================================================================
+
+Arithmetic
+==========
+
+The reference model and the RTL both compute what this section gives,
+bit for bit. In the formulas, ``>>>`` is an arithmetic shift right (it rounds
+toward minus infinity), ``round(x)`` is ``floor(x + 0.5)``, ``x mod m`` lies in 0
+to m-1, and quantities are signed unless it is called unsigned. L is the burst
+length, s_n = (si, sq) the stored samples and d_j = (di, dq) the soft symbols of
+the iteration, with d_j = 0 for a symbol that did not arrive.
+
+Product
+-------
+
+The product of a sample and the conjugate of its soft symbol is rounded to 16
+bits::
+
+    pi = (si*di + sq*dq + 16) >>> 5
+    pq = (sq*di - si*dq + 16) >>> 5
+
+Spectrum load
+-------------
+
+Product p_j is written to spectrum address ``a = (j - S) mod 1024`` with the load
+offset ``S = (L - 1) >> 1``, for j = 0 to 1023. The products for j >= L are 0, so
+the load always writes all 1,024 words. The offset centres the burst on address 0
+and removes most of the rectangular window's linear phase, which the refinement
+needs.
+
+Range and block exponent
+------------------------
+
+The range r of a set of words is 2 if any component has ``|w| >= 16384``, else 1
+if any has ``|w| >= 8192``, else 0. r_0 is the range of the 1,024 loaded words.
+Stage t (t = 0 to 9) shifts each input component by r_t and computes r_(t+1)
+over its 1,024 outputs::
+
+    shift(w, 0)  = w
+    shift(w, sh) = (w + (1 << (sh - 1))) >>> sh      for sh > 0
+
+The block exponent is ``E = r_0 + r_1 + ... + r_9`` (0 to 20, 5 bits). The
+outputs of stage 9 are not shifted.
+
+Twiddles
+--------
+
+A quarter-wave table holds, for k = 0 to 255::
+
+    C[k]  = round(16384 * cos(2*pi*k / 1024))
+    Sn[k] = round(16384 * sin(2*pi*k / 1024))
+
+The twiddle W(k) for k = 0 to 511 is ``(C[k], -Sn[k])`` for k < 256 and
+``(-Sn[k-256], -C[k-256])`` for k >= 256, which is 16384 * exp(-j*2*pi*k/1024)
+rounded.
+
+FFT
+---
+
+The transform is radix-2, decimation in frequency, in place, with natural order
+in and bit-reversed order out. Stage t = 0 to 9 has span ``h = 512 >> t`` and
+runs butterflies b = 0 to 511 in that order, with::
+
+    top address     a = ((b >> (9 - t)) << (10 - t)) | (b & (h - 1))
+    bottom address  a + h
+    twiddle index   k = (b & (h - 1)) << t
+
+With A and B the shifted inputs from the top and bottom addresses::
+
+    A'  = A + B
+    D   = A - B
+    B'i = (Di*Wi - Dq*Wq + 8192) >>> 14
+    B'q = (Di*Wq + Dq*Wi + 8192) >>> 14
+
+A' is written to the top address and B' to the bottom address. The shifted
+inputs lie in [-8192, 8192], so no result needs saturation.
+
+Peak search
+-----------
+
+The search runs over the outputs of stage 9 in butterfly order, each butterfly
+giving the words at addresses 2b and 2b + 1. The power of a word is
+``i*i + q*q`` (33 bits, unsigned). The candidate of a butterfly is the top word if
+its power is at least that of the bottom word, else the bottom word. The running
+maximum starts at power 0 and address 0 and takes a candidate only if its power
+is strictly greater. The peak bin k is the bit reverse of the 10-bit address of
+the maximum. Equal powers therefore keep the first bin in scan order, and an
+all-zero spectrum gives k = 0.
+
+Refinement
+----------
+
+The refinement finds the offset delta of the tone from bin k, in 1/1024 of a
+bin::
+
+    X-, X0, X+ = words at bitreverse((k-1) mod 1024), bitreverse(k),
+                 bitreverse((k+1) mod 1024)
+    t  = L >> 1                                  (0 to 512)
+    c  = -16384 if t == 512, else the real part of W(t)
+    C0 = (c*X0 + 4096) >>> 13                    per component, 18 bits
+    N  = X- - X+                                 per component, 17 bits
+    D  = C0 - X- - X+                            per component, 19 bits
+    Pn = Ni*Di + Nq*Dq                           signed
+    Q  = Di*Di + Dq*Dq                           unsigned
+
+    if Q == 0:              delta = 0
+    else if 2*|Pn| >= Q:    |delta| = 512
+    else:                   |delta| = floor(|Pn| * 1024 / Q)
+    delta takes the sign of Pn
+
+    F = (k*1024 + delta) mod 2^20
+
+Here c equals ``round(16384 * cos(pi * 2t / 1024))``. A burst of L samples in a
+1,024-point transform is a tone under a rectangular window, whose bins, once the
+load offset has removed the linear phase, are ``a_m = sin(u(delta-m)) /
+(u(delta-m))`` with ``u = pi*L/1024``. For these three bins
+``delta = (a_-1 - a_+1) / (2 a_0 cos u - a_-1 - a_+1)`` holds exactly, so the
+formula is exact for a noise-free tone at any L, to within the phase left by the
+offset (pi/1024 for each bin at even L). For odd L the table gives cos u at the
+even length 2t = L - 1. A parabola through the three bin powers
+assumes another window shape and is off by up to a quarter of a bin for a full
+burst.
+
+Derotation
+----------
+
+``derotate(x, y, phi)`` rotates a 16-bit (x, y) by ``-2*pi*phi/2^24``, phi being
+24 bits unsigned, with a rotation CORDIC::
+
+    psi = (-phi) mod 2^24
+    q   = psi[23:22]
+    r   = psi[21:0]
+    if r >= 2^21:  q = (q + 1) mod 4,  r = r - 2^22      (r signed, in [-2^21, 2^21))
+
+    (x', y') by q, 17 bits:  0: (x, y)   1: (-y, x)   2: (-x, -y)   3: (y, -x)
+    X = x' << 2,  Y = y' << 2,  z = r                     (X, Y 20 bits, z 24 bits)
+
+    for i = 0 to 15:
+        if z >= 0:  X, Y, z = X - (Y >>> i), Y + (X >>> i), z - A[i]
+        else:       X, Y, z = X + (Y >>> i), Y - (X >>> i), z + A[i]
+
+    out_x = (X * 19898 + 65536) >>> 17                    (18 bits)
+    out_y = (Y * 19898 + 65536) >>> 17
+
+``A[i] = round(atan(2^-i) / (2*pi) * 2^24)``, and 19898 is
+``round(2^15 / 1.6467602581)``, the inverse gain of the 16 steps. Table 9 gives
+the angles.
+
+.. table:: Table 9. Rotation angles A[i]
+
+   === ========= === ========= === ========= === =========
+   i   A[i]      i   A[i]      i   A[i]      i   A[i]
+   === ========= === ========= === ========= === =========
+   0   2097152   4   166669    8   10430     12  652
+   1   1238021   5   83416     9   5215      13  326
+   2   654136    6   41718     10  2608      14  163
+   3   332050    7   20860     11  1304      15  81
+   === ========= === ========= === ========= === =========
+
+NCO
+---
+
+The NCO step is ``f_step = (F << 4) mod 2^24``. Sample or product n is rotated by
+``phi_n = (n * f_step + offset) mod 2^24``, where the offset is 0 in the phase
+pass and ``P << 8`` in the output pass. Lane l of beat m takes n = LANES*m + l.
+Each lane's accumulator loads ``l * f_step + offset`` and adds
+``LANES * f_step`` for each beat.
+
+Phase
+-----
+
+The rotated products ``r_n = derotate(p_n, phi_n)`` for n = 0 to L-1, with p_n
+the product of section 8.1 and 0 for a missing symbol, are summed into 28-bit
+accumulators Sx and Sy. A vectoring CORDIC with 30-bit X and Y and a 20-bit angle
+z (turns times 2^20) takes the angle of the sum::
+
+    if Sx == 0 and Sy == 0:  P = 0
+    else:
+        if Sx < 0:  X, Y, z = -Sx, -Sy, 2^19
+        else:       X, Y, z =  Sx,  Sy, 0
+        for i = 0 to 17:
+            if Y >= 0:  X, Y, z = X + (Y >>> i), Y - (X >>> i), z + B[i]
+            else:       X, Y, z = X - (Y >>> i), Y + (X >>> i), z - B[i]
+        P = (((z mod 2^20) + 8) >> 4) mod 2^16
+
+``B[i] = round(atan(2^-i) / (2*pi) * 2^20)``, as Table 10 gives.
+
+.. table:: Table 10. Vectoring angles B[i]
+
+   === ======= === ======= === ======= === ======= === ======= === =======
+   i   B[i]    i   B[i]    i   B[i]    i   B[i]    i   B[i]    i   B[i]
+   === ======= === ======= === ======= === ======= === ======= === =======
+   0   131072  3   20753   6   2607    9   326     12  41      15  5
+   1   77376   4   10417   7   1304    10  163     13  20      16  3
+   2   40884   5   5213    8   652     11  81      14  10      17  1
+   === ======= === ======= === ======= === ======= === ======= === =======
+
+Output
+------
+
+Iteration 0 sends y_n = s_n. Iteration i from 1 to C sends, for each component::
+
+    (vx, vy) = derotate(si << 4, sq << 4, (n * f_step + (P << 8)) mod 2^24)
+    y        = clamp((v + 8) >>> 4, -2048, 2047)
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.4 times as wide as it is tall. Its area is the sum of
+the macro footprints, each with a 20 um keep-out halo on every side, and the
+synthesized standard-cell area divided by 0.45, so that cells fill 45% of the
+area where they can be placed. The die is 10 um larger than the core on each
+side. The outline is fixed at RTL freeze from that netlist. Table 11 derives it
+for the planned 0.39 mm2 of cells.
+
+.. table:: Table 11. Outline for 0.39 mm2 of cells
+
+   ======================================== ====================================
+   Item                                     Figure
+   ======================================== ====================================
+   Sample bank with halo                    723.1 x 456.5 um, 2 x 0.330 mm2
+   Soft bank with halo                      495.3 x 486.5 um, 2 x 0.241 mm2
+   Spectrum bank with halo                  519.8 x 437.5 um, 4 x 0.227 mm2
+   Macros with halos                        2.052 mm2
+   Cells divided by 0.45                    0.867 mm2
+   Core                                     2.919 mm2, 2,021 x 1,444 um
+   Die                                      2,041 x 1,464 um
+   Macro share of the core                  70%
+   ======================================== ====================================
+
+Regions
+-------
+
+Data flows from west to east along a spine across the middle of the core, and the
+macros stand in the four quarters around it. Table 12 gives the first cut, drawn
+to scale on the rounded core of 2,020 x 1,445 um, with coordinates from the
+south-west corner of the core and macro extents that include their halos. It is
+redrawn to scale from the first synthesized area.
+
+.. table:: Table 12. Regions
+
+   ==================== ================== ========================== ============================================================
+   Region               x (um)             y (um)                     Contents
+   ==================== ================== ========================== ============================================================
+   West column          0 to 457           0 to 1,445                 Sample banks 0 (south) and 1 (north), turned a quarter so
+                                                                      that their port-0 pins face east toward the spine
+
+   North spectrum pair  457 to 1,527       947 to 1,385               Spectrum banks 0 and 1, port 0 facing south into the spine
+
+   North read channel   457 to 2,020       1,385 to 1,445             Read registers of spectrum banks 0 and 1 and of soft bank Q,
+                                                                      the register port at the centre beside the ``reg_*`` pins
+
+   Spine                457 to 1,527       498 to 947                 Sample intake at the west end, product and derotator lanes,
+                                                                      butterfly, crossbar and twiddle table at the centre
+
+   South spectrum pair  457 to 1,527       60 to 498                  Spectrum banks 2 and 3, mirrored so that port 0 faces north
+                                                                      into the spine
+
+   South read channel   457 to 2,020       0 to 60                    Read registers of spectrum banks 2 and 3 and of soft bank I,
+                                                                      clock and reset entry beside the south pins
+
+   East column          1,527 to 2,020     60 to 546 and 899 to 1,385 Soft banks I (south) and Q (north), port 0 facing the east
+                                                                      gap and port 1 facing the read channel
+
+   East gap             1,527 to 2,020     546 to 899                 Soft intake, east output, peak search, phase estimator,
+                                                                      sequencer, beside the ``dec_*`` pins
+   ==================== ================== ========================== ============================================================
+
+Table 13 gives the planned density of each region from the planned unit sizes of
+Table 4, at the average of 10.4 um2 a cell that 0.39 mm2 of cells gives.
+
+.. table:: Table 13. Planned region densities
+
+   ====================== ==================== ================ ================ ==========
+   Region                 Units                Cells (mm2)      Placeable (mm2)  Density
+   ====================== ==================== ================ ================ ==========
+   Spine                  26,000 cells         0.270            0.480            56%
+
+   East gap               8,900 cells          0.093            0.174            53%
+
+   North read channel     2,500 cells and read 0.028            0.094            30%
+                          registers
+
+   South read channel     read registers       under 0.005      0.094            under 6%
+   ====================== ==================== ================ ================ ==========
+
+No region may be placed above 55%, which keeps room for the flight ECO. The spine
+is at that limit with the planned sizes, so it is the first region to be checked
+when the floorplan is redrawn, and units are moved out of it until it fits.
+
+Pins
+----
+
+Each port stands on the edge that its prefix names. Table 14 gives the pins at
+LANES = 2.
+
+.. table:: Table 14. Pins by edge
+
+   ====== ==================================== ====== ======================================================
+   Edge   Ports                                Pins   Position
+   ====== ==================================== ====== ======================================================
+   West   ``smp_*``                            28     Between the two sample banks
+
+   East   ``dec_*``                            113    Beside the east gap
+
+   North  ``reg_*``                            80     Centred, beside the register port
+
+   South  clocks, resets, ``test_mode``,       38     Centred, below the gap between spectrum banks 2 and 3
+          ``scan_en``, ``scan_in``,
+          ``scan_out``
+   ====== ==================================== ====== ======================================================
+
+The north and south pins reach the spine through the 70 um gaps between the
+banks of each spectrum pair.
+
+Channels and routing
+--------------------
+
+No used macro pin faces the core boundary, and macros stand at least 60 um apart
+where their pins face each other. The mouths of the channels between macros get
+soft placement blockages, so that the placer does not fill them with logic that
+their wires need room for. Signals route on met1 to met4. Met5 carries only the
+power straps.
+
+Power grid
+==========
+
+The grid has met1 rails along the cell rows, met4 straps over the channels, and
+met5 straps across the whole block, over the macros too, where they join the
+macros' met4 supply rings. The met5 straps run to the west and east die edges,
+and their ends are the block's supply pins and the feed points for IR analysis.
+The block uses no other met5. The supply nets are VDD and VSS, and the SRAMs'
+``vccd1`` and ``vssd1`` pins join them.
+
+The static drop of the block and that of the chip top add, so the limit of 3% of
+the supply on each rail is shared. The block takes 2% from its edge feeds and the
+top 1% up to the block edge. The block's drop is analysed at the workload's power
+with 5 mW added for each SRAM at 79 MHz, which is 40 mW for the eight. That SRAM
+figure is an estimate, because the macros have typical-only models. The current
+at each feed point will be measured by the IR run and given in the Integration
+Notes.
+
+Clock tree and clock gating
+===========================
+
+Each unit group has its own clock gate, a ``clock_gate`` wrapper around
+``sky130_fd_sc_hd__sdlclkp_4`` with its test enable on ``test_mode``, driven by a
+registered enable from the sequencer and placed near the root of the tree. The
+SRAM clock pins of a group are gated with it. Table 15 gives the groups.
+
+.. table:: Table 15. Clock groups
+
+   ======== ================================================== ==================================
+   Group    Contents                                           Enabled
+   ======== ================================================== ==================================
+   intake   ``sample_intake``, sample banks                    Burst intake and every pass that
+                                                               reads samples
+
+   soft     ``soft_intake``, soft banks                        Soft phase and phase pass
+
+   lanes    ``product_lane`` and ``derotator_lane``            Arrival, phase and output passes
+
+   fft      ``fft_engine`` and the spectrum banks              Load, transform and refinement
+                                                               reads
+
+   peak     ``peak_search``                                    Last stage and refinement
+
+   phase    ``phase_estimator``                                Phase pass and CORDIC
+
+   output   ``east_output``                                    Output passes
+
+   free     ``sequencer``, ``reg_port``, port handshakes       Always
+   ======== ================================================== ==================================
+
+With no burst stored, only the free group toggles, which keeps idle standard-cell
+power within 15% of full load.
+
+The tree is built to a 0.9 ns transition at ss on every clock net in the base
+revision already, because the flight ECO may not touch it. Skew must stay under
+0.7 ns and insertion delay under 3.5 ns. The SRAM clock pins are balanced with
+the flops that capture their read data.
+
+Scan
+====
+
+Every flop is a scan flop, and the chains are stitched by placement. There are 16
+chains, so that no chain crosses a clock. Chains 0 to 14 are in ``clk_core`` and
+are balanced within 10% of each other. Chain 15 is in ``clk_reg`` and holds only
+that domain's few flops. No chain ends on the first stage of a synchronizer.
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The scan ports stand in the
+RTL with ``scan_out`` tied low, and the flow connects them.
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz and
+both resets are held inactive. ``test_mode`` opens all clock gates and bypasses
+the reset synchronizers.
+
+Flight-stepping ECO
+===================
+
+The engineering-model revision is the base. The flight revision tightens two
+limits, which Table 16 gives with the rest of its terms.
+
+.. table:: Table 16. Flight revision
+
+   ================================== ================ ==================================================
+   Item                               Base             Flight
+   ================================== ================ ==================================================
+   Hold uncertainty                   40 ps            60 ps
+
+   Max transition on core nets        1.2 ns           0.9 ns
+
+   Setup slack at 79 MHz              not negative     not negative
+
+   Frozen                                              macros, flops, clock tree and clock gates
+
+   Allowed changes                                     cells added, resized or moved locally, at most 3%
+                                                       of instances
+   ================================== ================ ==================================================
+
+The allowance is about 1,140 instances for the planned 38,000, and is recomputed
+from the base's instance count. The ECO is a script on the routed base database, which
+the base RTL and scripts rebuild unchanged. It has its own sign-off
+configuration, ``capoeira_cr_flight``, with the same locked limits, the flight
+targets and a ``[frozen]`` table. The result is proved equivalent to the base
+RTL.
+
+Before the base closes, a report counts the fast-corner endpoints whose hold
+slack lies between the base and flight requirements and the data nets with a
+transition between 0.9 and 1.2 ns. The base hold margin is set so that this work
+stays under two thirds of the allowance. The base keeps all regions at or below
+55% density so that the added cells can be placed near their paths.
+
+Targets
+=======
+
+Table 17 gives the targets and where each is checked.
+
+.. table:: Table 17. Targets
+
+   ====================================== ==================================== ========================================
+   Target                                 Value                                Checked by
+   ====================================== ==================================== ========================================
+   Core clock                             79 MHz (12.658 ns)                   Sign-off timing
+
+   Register-port clock                    20 MHz (50 ns)                       Sign-off timing
+
+   Scan shift                             25 MHz, 16 chains                    Sign-off timing, scan shift simulation
+
+   Setup uncertainty                      0.38 ns                              Sign-off constraints
+
+   Hold uncertainty                       40 ps base, 60 ps flight             Sign-off constraints
+
+   Max transition on core nets            1.2 ns base, 0.9 ns flight           Sign-off electrical
+
+   Clock skew                             under 0.7 ns                         Project script
+
+   Insertion delay                        under 3.5 ns                         Project script
+
+   Hold buffers                           under 8% of cell area                Project script
+
+   Idle standard-cell power               at most 15% of full load             Project script on the workload's idle
+                                                                               window
+
+   Static IR drop                         2% in the block, 3% with the top     Sign-off IR
+
+   Iteration                              at most 8,000 cycles at LANES = 2    Testbench workload run
+
+   Size                                   about 38,000 instances (planned)     Sign-off size
+
+   Outline                                aspect 1.4, 45% starting utilization Project floorplan script
+
+   Signal routing                         met1 to met4                         Project floorplan script
+   ====================================== ==================================== ========================================
+
+Verification and sign-off
+=========================
+
+The bit-exact reference model implements section 8 and writes the test vectors
+into ``tests/cases/``. The top-level testbench is self-checking and is written
+from the Interface Specification. It compares all output beats and register
+values with the vectors, checks the port rules, and runs each reset alone and both
+together at minimum length, in every cycle of a register transfer. One run is a
+sustained workload of full bursts, which prints ``FIGURE iteration_cycles N`` and
+ends with an idle window that gives the activity for the idle power figure.
+
+A case file ``tests/cases/NAME.mem`` holds 32-bit words, one in hexadecimal on
+each line, read with ``$readmemh``. Its first line is a comment that starts with
+``//`` and names the generator. Table 18 gives the words of one burst.
+
+.. table:: Table 18. Test vector record
+
+   ================================= ============================================================
+   Words                             Content
+   ================================= ============================================================
+   ``0xCA5E0001``                    Start of a record
+
+   L                                 Samples in the burst proper
+
+   C                                 Iterations
+
+   NS                                Sample words that follow
+
+   NS sample words                   i in [11:0], q in [23:12], ``smp_first`` in [24],
+                                     ``smp_last`` in [25], error cases included
+
+   NR, for each i = 1 to C           Soft symbols sent in iteration i, ``dec_in_last`` on the
+                                     last
+
+   NR soft words, after each NR      i in [7:0], q in [15:8]
+
+   Four words, for each i = 0 to C   F, P, k and E of iteration i, all 0 for iteration 0
+
+   L output words, after each four   Output samples of iteration i, i in [11:0], q in [23:12]
+
+   ``0xCA5EFFFF``                    End of the file, after the last record
+   ================================= ============================================================
+
+A case of several bursts holds their records back to back. The expected register
+values follow from the Interface Specification, section 4.
+
+Sign-off is the installed ``signoff`` command with the locked limits in
+``signoff/capoeira_cr.limits.toml``. Short scripts of the project cover the
+targets that the command does not measure: utilization and outline, skew,
+insertion delay, hold-buffer area, idle power, the scan shift simulation and a
+four-state reset simulation in Icarus, in which no control output is unknown
+after reset. Cell count, slack, utilization, power and IR drop are measured by
+those runs and recorded in ``runs/``. This document gives only planned figures.
