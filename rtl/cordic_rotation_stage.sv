@@ -65,39 +65,40 @@ module cordic_rotation_stage #(
 
         localparam logic [ANGLE_WIDTH-1:0] ANGLE_STEP = ANGLE_WIDTH'(angle(SHIFT));
 
-        // A non-negative angle rotates clockwise: x and z subtract, y adds
-        logic                   clockwise;
+        // A non-negative residual turns the vector counterclockwise: x and z
+        // subtract, y adds
+        logic                   counterclockwise;
         logic signed [19:0]     x_shifted;
         logic signed [19:0]     y_shifted;
         logic [ANGLE_WIDTH-1:0] z_low;
         logic [ANGLE_WIDTH-1:0] z_sum;
         logic [2:0]             unused_carry;
 
-        assign clockwise = !z_step[k][21];
-        assign x_shifted = x_step[k] >>> SHIFT;
-        assign y_shifted = y_step[k] >>> SHIFT;
-        assign z_low     = z_step[k][ANGLE_WIDTH-1:0];
+        assign counterclockwise = !z_step[k][21];
+        assign x_shifted        = x_step[k] >>> SHIFT;
+        assign y_shifted        = y_step[k] >>> SHIFT;
+        assign z_low            = z_step[k][ANGLE_WIDTH-1:0];
 
         prefix_adder #(.WIDTH(20)) u_x (
             .a         (x_step[k]),
-            .b         (y_shifted ^ {20{clockwise}}),
-            .carry_in  (clockwise),
+            .b         (y_shifted ^ {20{counterclockwise}}),
+            .carry_in  (counterclockwise),
             .sum       (x_step[k+1]),
             .carry_out (unused_carry[0])
         );
 
         prefix_adder #(.WIDTH(20)) u_y (
             .a         (y_step[k]),
-            .b         (x_shifted ^ {20{!clockwise}}),
-            .carry_in  (!clockwise),
+            .b         (x_shifted ^ {20{!counterclockwise}}),
+            .carry_in  (!counterclockwise),
             .sum       (y_step[k+1]),
             .carry_out (unused_carry[1])
         );
 
         prefix_adder #(.WIDTH(ANGLE_WIDTH)) u_z (
             .a         (z_low),
-            .b         (ANGLE_STEP ^ {ANGLE_WIDTH{clockwise}}),
-            .carry_in  (clockwise),
+            .b         (ANGLE_STEP ^ {ANGLE_WIDTH{counterclockwise}}),
+            .carry_in  (counterclockwise),
             .sum       (z_sum),
             .carry_out (unused_carry[2])
         );

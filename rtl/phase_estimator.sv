@@ -120,8 +120,8 @@ module phase_estimator #(
     assign shifted_y  = vector_y >>> iteration;
     assign below_axis = vector_y[29];
 
-    // A vector above the axis turns clockwise: x adds, y and the angle
-    // account subtract
+    // A vector on or above the axis turns clockwise: x and the angle add,
+    // y subtracts
     prefix_adder #(.WIDTH(30)) u_x (
         .a         (vector_x),
         .b         (shifted_y ^ {30{below_axis}}),
