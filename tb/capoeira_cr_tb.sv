@@ -172,7 +172,6 @@ module capoeira_cr_tb;
     int          soft_accepted_total;
     int          reads_done;
     int          writes_done;
-    int          sample_errors;
     int          stray_errors;
     int          restart_errors;
     int          overlong_errors;
@@ -629,7 +628,6 @@ module capoeira_cr_tb;
 
     // Reset bookkeeping
     bit          core_resetting;
-    bit          reg_resetting;
     realtime     core_reset_time;
     int          ready_low_count;
 
@@ -672,7 +670,6 @@ module capoeira_cr_tb;
     // West intake model
     // ========================================================================
     function automatic void sample_error(input string kind);
-        sample_errors++;
         irq_set(IRQ_SAMPLE_ERROR, SETTLE_CYCLES);
         if (kind == "stray")
             stray_errors++;
@@ -1109,7 +1106,6 @@ module capoeira_cr_tb;
     bit          north_writing    = 1'b0;
     logic [11:0] north_address;
     int          reg_attempts;
-    realtime     last_request_ns;
     realtime     last_ack_ns;
     realtime     last_attempt_ns;
     realtime     access_ns        = 500.0;
@@ -1189,8 +1185,6 @@ module capoeira_cr_tb;
             reg_req   = 1'b1;
             reg_attempts++;
             last_attempt_ns = $realtime;
-            if (reg_attempts == 1)
-                last_request_ns = $realtime;
             north_in_flight = 1'b1;
             north_writing   = write;
             north_address   = address;
@@ -1522,13 +1516,11 @@ module capoeira_cr_tb;
         rst_core_n = 1'b0;
         rst_reg_n  = 1'b0;
         core_resetting = 1'b1;
-        reg_resetting  = 1'b1;
         #(RESET_NS);
         @(posedge clk_reg);
         #1;
         core_reset_release(-1);
-        rst_reg_n     = 1'b1;
-        reg_resetting = 1'b0;
+        rst_reg_n = 1'b1;
     endtask
 
     // Core reset in mid-traffic, then a read in the first register cycle
@@ -1552,11 +1544,9 @@ module capoeira_cr_tb;
         wait (reg_req);
         @(posedge clk_reg);
         #1;
-        rst_reg_n     = 1'b0;
-        reg_resetting = 1'b1;
+        rst_reg_n = 1'b0;
         #(RESET_NS);
-        rst_reg_n     = 1'b1;
-        reg_resetting = 1'b0;
+        rst_reg_n = 1'b1;
     endtask
 
     // ========================================================================
@@ -1734,15 +1724,13 @@ module capoeira_cr_tb;
                             @(negedge clk_reg);
                         #1;
                         reset_ns      = $realtime;
-                        rst_reg_n     = 1'b0;
-                        reg_resetting = 1'b1;
+                        rst_reg_n = 1'b0;
                         if (both)
                             core_reset_assert();
                         #(RESET_NS);
                         if (both)
                             core_reset_release(-1);
-                        rst_reg_n     = 1'b1;
-                        reg_resetting = 1'b0;
+                        rst_reg_n = 1'b1;
                     end
                 join
                 if (reg_attempts > 1)
@@ -1962,15 +1950,13 @@ module capoeira_cr_tb;
             own_read = !reg_req && !north_locked;
             if (own_read)
                 north_locked = 1'b1;
-            rst_reg_n     = 1'b0;
-            reg_resetting = 1'b1;
+            rst_reg_n = 1'b0;
             core_reset_assert();
             record = $urandom_range(0, record_count - 1);
             target = bursts_done + 1;
             #(RESET_NS);
             core_reset_release(record);
-            rst_reg_n     = 1'b1;
-            reg_resetting = 1'b0;
+            rst_reg_n = 1'b1;
             if (own_read) begin
                 reg_transfer(1'b0, ADDR_BURST, 32'd0, 1'b1, value);
                 north_unlock();
@@ -2014,7 +2000,6 @@ module capoeira_cr_tb;
 
         // Bench state
         core_resetting = 1'b1;
-        reg_resetting  = 1'b1;
         core_reset_time = 0.0;
         core_state_start();
         for (int field = 0; field < FIELDS; field++)
@@ -2029,7 +2014,6 @@ module capoeira_cr_tb;
         soft_accepted_total   = 0;
         reads_done            = 0;
         writes_done           = 0;
-        sample_errors         = 0;
         stray_errors          = 0;
         restart_errors        = 0;
         overlong_errors       = 0;
@@ -2047,7 +2031,6 @@ module capoeira_cr_tb;
         pair_straddled        = 1'b0;
         last_soft_ns          = 0.0;
         last_attempt_ns       = 0.0;
-        last_request_ns       = 0.0;
         last_ack_ns           = 0.0;
         reg_attempts          = 0;
         north_address         = 12'd0;
