@@ -1,0 +1,118 @@
+# ==============================================================================
+# Makefile  Build stages of the capoeira_cr block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD    ?= build
+THREADS  ?= 8
+OPENROAD ?= openroad
+
+export BUILD_DIR   := $(abspath $(BUILD))
+export MACRO_VIEWS := $(BUILD_DIR)/macros
+
+SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 \
+             sky130_sram_1kbyte_1rw1r_8x1024_8 \
+             sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS      = $(foreach name,$(SRAM_NAMES),$(MACRO_VIEWS)/$(name).lef $(MACRO_VIEWS)/$(name).lib)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(BUILD_DIR)/orfs \
+       BUILD_DIR=$(BUILD_DIR)
+ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
+ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
+
+.PHONY: all views synth floorplan pdn place repair groute check-floorplan clean
+all: repair
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes. Its key is a
+# hash over its own files and the key of the stage before it. A stage also
+# fails when the constraints name an object that does not exist.
+# Each stage keeps its database, key, log and reports in build/STAGE/.
+# $(1) stage, $(2) input files, $(3) previous stage, $(4) command
+define stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@key=$$(cat $(2) $(if $(3),$(BUILD_DIR)/$(3)/$(3).key) | sha256sum | cut -c1-16); \
+	if [ -f $(BUILD_DIR)/$(1)/$(1).key ] && [ "$$key" = "$$(cat $(BUILD_DIR)/$(1)/$(1).key)" ]; then \
+	    echo "$(1): inputs unchanged ($$key)"; \
+	else \
+	    rm -f $(BUILD_DIR)/$(1)/$(1).key; \
+	    echo "$(1): running ($$key)"; \
+	    ( $(4) ) 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log && \
+	    ! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$' $(BUILD_DIR)/$(1)/$(1).log && \
+	    echo $$key > $(BUILD_DIR)/$(1)/$(1).key; \
+	fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+# Each copy is replaced only when its content changes, so that the stage keys
+# stay put across runs.
+views:
+	@mkdir -p $(MACRO_VIEWS)
+	@for name in $(SRAM_NAMES); do \
+	    sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
+	        $(SRAM_DIR)/lef/$$name.lef > $(MACRO_VIEWS)/$$name.lef.new; \
+	    sed -e '/^ *max_transition *: *0\.04 *;/d' \
+	        $(SRAM_DIR)/lib/$${name}_TT_1p8V_25C.lib > $(MACRO_VIEWS)/$$name.lib.new; \
+	    for view in lef lib; do \
+	        cmp -s $(MACRO_VIEWS)/$$name.$$view.new $(MACRO_VIEWS)/$$name.$$view \
+	            && rm $(MACRO_VIEWS)/$$name.$$view.new \
+	            || mv $(MACRO_VIEWS)/$$name.$$view.new $(MACRO_VIEWS)/$$name.$$view; \
+	    done; \
+	done
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+synth: views
+	$(call stage,synth,$(RTL_FILES) flow/config.mk $(VIEWS),,\
+	    $(ORFS) clean_synth && $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v && \
+	    cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth/synth.v && \
+	    cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/synth/synth_stat.txt)
+
+# ------------------------------------------------------------------------------
+# Physical stages
+# ------------------------------------------------------------------------------
+SETUP = flow/setup.tcl $(sort $(wildcard constraints/*.sdc)) $(VIEWS)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl flow/scan_replace.tcl $(SETUP),synth,\
+	    $(OPENROAD_RUN) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,flow/pdn.tcl $(SETUP),floorplan,\
+	    $(OPENROAD_RUN) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl $(SETUP),pdn,\
+	    $(OPENROAD_RUN) flow/place.tcl)
+
+repair: place
+	$(call stage,repair,flow/repair.tcl $(SETUP),place,\
+	    $(OPENROAD_RUN) flow/repair.tcl)
+
+groute: repair
+	$(call stage,groute,flow/groute.tcl $(SETUP),repair,\
+	    $(OPENROAD_RUN) flow/groute.tcl)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+CHECK_DB ?= $(BUILD_DIR)/place/place.odb
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair groute)

@@ -1,0 +1,249 @@
+# ==============================================================================
+# floorplan.tcl  Outline, macros, pins, taps and scan flops
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_libraries
+read_technology
+read_verilog $build_dir/synth/synth.v
+link_design capoeira_cr
+read_constraints
+
+set block [ord::get_db_block]
+proc dbu {microns} { return [ord::microns_to_dbu $microns] }
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Core area is the macros with their halos plus the synthesized cell area
+# at 45% utilization, 1.4 times as wide as it is tall.
+set halo         20.0
+set cell_area    0.0
+set macro_area   0.0
+set macros       {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set core_area [expr {$macro_area + $cell_area / 0.45}]
+
+# The die edge lies 10 um out from the core, rounded up to whole sites and
+# rows, and the core holds whole rows.
+set site_width  0.46
+set row_height  2.72
+set core_left   [expr {$site_width * ceil(10.0 / $site_width)}]
+set core_bottom [expr {$row_height * ceil(10.0 / $row_height)}]
+
+set ideal_height [expr {sqrt($core_area / 1.4)}]
+set core_height  [expr {$row_height * round($ideal_height / $row_height)}]
+set core_top     [expr {$core_bottom + $core_height}]
+set core_width   [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_right   [expr {$core_left + $core_width}]
+set die_right    [expr {$core_right + $core_left}]
+set die_top      [expr {$core_top + $core_bottom}]
+
+puts [format "outline: cells %.0f um2, macros with halos %.0f um2, core target %.0f um2" \
+    $cell_area $macro_area $core_area]
+puts [format "outline: core %.2f x %.2f um (%.0f um2, aspect %.4f), die %.2f x %.2f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {$core_width / $core_height}] $die_right $die_top]
+
+# The synthesized cell area stays with the database for the floorplan check.
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+
+initialize_floorplan -site unithd \
+    -die_area  [list 0 0 $die_right $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Banks are told apart by master and taken in name order: sample banks 0 and 1,
+# soft banks I and Q, spectrum banks 0 to 3.
+proc macros_of {master_name} {
+    global macros
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+set sample_banks   [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
+set soft_banks     [macros_of sky130_sram_1kbyte_1rw1r_8x1024_8]
+set spectrum_banks [macros_of sky130_sram_1kbyte_1rw1r_32x256_8]
+if {[llength $sample_banks] != 2 || [llength $soft_banks] != 2 || [llength $spectrum_banks] != 4} {
+    error "floorplan: expected 2 sample, 2 soft and 4 spectrum banks"
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [master_size [lindex $sample_banks 0]]   sample_length sample_depth
+lassign [master_size [lindex $soft_banks 0]]     soft_width soft_height
+lassign [master_size [lindex $spectrum_banks 0]] spectrum_width spectrum_height
+
+# SRAM columns route when every top edge lies 0.8 um above a multiple of
+# 6.9 um. The core edges follow the rows, so a bank that sits on the core edge
+# moves in by less than 6.9 um to reach that grid, and the halo removes the
+# rows beside it. on_grid gives the bottom edge at or above (up) or at or below
+# (down) the one asked for.
+set grid        6.9
+set grid_offset 0.8
+proc on_grid {bottom height direction} {
+    global grid grid_offset
+    set top [expr {($bottom + $height - $grid_offset) / $grid}]
+    set top [expr {$direction eq "up" ? ceil($top - 1e-6) : floor($top + 1e-6)}]
+    return [expr {$top * $grid + $grid_offset - $height}]
+}
+proc on_sites {x} {
+    global site_width
+    return [expr {$site_width * ceil($x / $site_width - 1e-6)}]
+}
+
+# Columns from west to east, each snapped east to the site grid. Facing pins
+# need 60 um between banks. Spare width first gives the soft banks a halo to
+# the east core edge and then widens the three channels alike.
+set spare_width [expr {$core_width - $sample_depth - 2 * $spectrum_width - $soft_width - 3 * 60.0}]
+set channel     [expr {60.0 + max(0.0, $spare_width - $halo) / 3.0}]
+
+set sample_x     $core_left
+set spectrum_x_0 [on_sites [expr {$sample_x + $sample_depth + $channel}]]
+set spectrum_x_1 [on_sites [expr {$spectrum_x_0 + $spectrum_width + $channel}]]
+set soft_x       [on_sites [expr {$spectrum_x_1 + $spectrum_width + $channel}]]
+if {$soft_x + $soft_width > $core_right} {
+    error [format "floorplan: core is %.1f um too narrow for the macro columns" [expr {$soft_x + $soft_width - $core_right}]]
+}
+
+# Rows from south to north. The read channels along the north and south edges
+# are 80 um deep from the core edge to the macros.
+set read_channel 80.0
+set sample_y_0   [on_grid $core_bottom $sample_length up]
+
+# The met5 straps repeat every 27.6 um (four grid steps). Both sample banks
+# stand at the same place in that pattern, so that one strap pair lies on the
+# ring sides along each bank's south edge.
+set strap_pitch  27.6
+set sample_y_1   [expr {$sample_y_0 + $strap_pitch * floor(($core_top - $sample_length - $sample_y_0) / $strap_pitch + 1e-6)}]
+set north_y      [on_grid [expr {$core_top - $read_channel - $spectrum_height}] $spectrum_height down]
+set south_y      [on_grid [expr {$core_bottom + $read_channel}] $spectrum_height up]
+set soft_north_y [on_grid [expr {$north_y + $spectrum_height - $soft_height}] $soft_height down]
+set soft_south_y [on_grid [expr {$core_bottom + $read_channel}] $soft_height up]
+
+# Sample banks turn a quarter so that port 0 faces east, with its control pins
+# toward the spine. Spectrum banks face port 0 into the spine, and the two
+# banks of a pair are mirrored so that their port 1 controls share the channel
+# between them. Soft banks face port 0 into the east gap.
+set placement [list \
+    [lindex $sample_banks 0]   $sample_x     $sample_y_0   MYR90 \
+    [lindex $sample_banks 1]   $sample_x     $sample_y_1   R90   \
+    [lindex $spectrum_banks 0] $spectrum_x_0 $north_y      R0    \
+    [lindex $spectrum_banks 1] $spectrum_x_1 $north_y      MY    \
+    [lindex $spectrum_banks 2] $spectrum_x_0 $south_y      MX    \
+    [lindex $spectrum_banks 3] $spectrum_x_1 $south_y      R180  \
+    [lindex $soft_banks 0]     $soft_x       $soft_south_y MX    \
+    [lindex $soft_banks 1]     $soft_x       $soft_north_y R0    ]
+
+foreach {inst x y orient} $placement {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro: %-44s %-6s %8.2f %8.2f %8.2f %8.2f" [$inst getName] $orient \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+# Rows are cut 20 um around every macro, and row pieces too short for a tap
+# are dropped.
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Samples enter between the sample banks, decoder traffic beside the east gap,
+# the register port over the north pair's middle channel and the clocks,
+# resets and scan under the south pair's.
+set west_low    [expr {$sample_y_0 + $sample_length + 5.0}]
+set west_high   [expr {$sample_y_1 - 5.0}]
+set east_low    [expr {$soft_south_y + $soft_height + $halo}]
+set east_high   [expr {$soft_north_y - $halo}]
+set middle      [expr {($spectrum_x_0 + $spectrum_width + $spectrum_x_1) / 2.0}]
+
+proc ports_like {pattern} {
+    global block
+    set names {}
+    foreach term [$block getBTerms] {
+        if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+    }
+    return [lsort -dictionary $names]
+}
+set west_pins  [ports_like smp_*]
+set east_pins  [ports_like dec_*]
+set north_pins [ports_like reg_*]
+set south_pins [list clk_core clk_reg rst_core_n rst_reg_n test_mode scan_en]
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    lappend south_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+
+set_io_pin_constraint -region "left:$west_low-$west_high" -pin_names $west_pins -group -order
+set_io_pin_constraint -region "right:$east_low-$east_high" -pin_names $east_pins -group -order
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 100}] [expr {$middle + 100}]] \
+    -pin_names $north_pins -group -order
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - 60}] [expr {$middle + 60}]] \
+    -pin_names $south_pins -group -order
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------------------
+# Soft blockages keep global placement out of the ends of the narrow channels
+# between facing macros, where the wires of the channel crowd together.
+proc block_mouths {west east} {
+    global block core_bottom core_top
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set x_low    [$west_box xMax]
+    set x_high   [$east_box xMin]
+    set y_low    [expr {max([$west_box yMin], [$east_box yMin])}]
+    set y_high   [expr {min([$west_box yMax], [$east_box yMax])}]
+    set depth    [expr {$x_high - $x_low}]
+    if {$y_low > [dbu $core_bottom]} {
+        [odb::dbBlockage_create $block $x_low $y_low $x_high [expr {$y_low + $depth}]] setSoft
+    }
+    if {$y_high < [dbu $core_top]} {
+        [odb::dbBlockage_create $block $x_low [expr {$y_high - $depth}] $x_high $y_high] setSoft
+    }
+}
+block_mouths [lindex $sample_banks 1]   [lindex $spectrum_banks 0]
+block_mouths [lindex $sample_banks 0]   [lindex $spectrum_banks 2]
+block_mouths [lindex $spectrum_banks 0] [lindex $spectrum_banks 1]
+block_mouths [lindex $spectrum_banks 2] [lindex $spectrum_banks 3]
+block_mouths [lindex $spectrum_banks 1] [lindex $soft_banks 1]
+block_mouths [lindex $spectrum_banks 3] [lindex $soft_banks 0]
+
+# The gap between the sample banks opens east into the spine.
+set gap_box [list [dbu [expr {$sample_x + $sample_depth - 60.0}]] [dbu [expr {$sample_y_0 + $sample_length}]] \
+                  [dbu [expr {$sample_x + $sample_depth}]] [dbu $sample_y_1]]
+[odb::dbBlockage_create $block {*}$gap_box] setSoft
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+source flow/scan_replace.tcl
+
+write_stage floorplan

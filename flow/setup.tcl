@@ -1,0 +1,84 @@
+# ==============================================================================
+# setup.tcl  Views, corners and constraints for every stage
+# ==============================================================================
+
+set build_dir    $::env(BUILD_DIR)
+set macro_views  $::env(MACRO_VIEWS)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_names {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# The SRAMs have a typical view only, which serves both corners. Reading it
+# twice makes OpenSTA warn that the library exists, which is expected here.
+proc read_libraries {} {
+    global cell_libs macro_views sram_names
+    suppress_message STA 1140
+    define_corners slow fast
+    read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach name $sram_names {
+        read_liberty -corner slow $macro_views/$name.lib
+        read_liberty -corner fast $macro_views/$name.lib
+    }
+}
+
+proc read_technology {} {
+    global platform_dir macro_views sram_names
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    foreach name $sram_names {
+        read_lef $macro_views/$name.lef
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+# The flow times the functional mode with scan_en left free, so that repair
+# also sees the shift paths into the scan inputs. scan_en arrives with the
+# clock edge here, because its tree must fit the 12.658 ns period in this
+# session, while shift mode gives it 30 ns.
+proc read_constraints {} {
+    global platform_dir
+    read_sdc constraints/capoeira_cr.func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0.0 -clock clk_core [get_ports scan_en]
+    set_input_delay 0.0 -clock clk_reg -add_delay [get_ports scan_en]
+
+    # The scan ports, which the functional constraints cut, are timed on the
+    # clock of their chain and, like scan_en, arrive with its edge.
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+        set clock [expr {$bit < 15 ? "clk_core" : "clk_reg"}]
+        set_input_delay  0.0 -clock $clock [get_ports "scan_in\[$bit\]"]
+        set_output_delay 0.0 -clock $clock [get_ports "scan_out\[$bit\]"]
+    }
+
+    source $platform_dir/setRC.tcl
+
+    # Probe cells carry shapes on every metal layer and the lpflow cells
+    # belong to switched or isolated supplies, so repair must not pick them.
+    set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+}
+
+proc open_stage {name} {
+    global build_dir
+    read_libraries
+    read_db $build_dir/$name/$name.odb
+    read_constraints
+    set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+proc write_stage {name} {
+    global build_dir
+    file mkdir $build_dir/$name
+    write_db $build_dir/$name/$name.odb
+}
