@@ -450,8 +450,8 @@ module capoeira_cr #(
         logic signed [15:0] rotate_i;
         logic signed [15:0] rotate_q;
 
-        // Pass operands: one sample bank per lane at two lanes, the bank of
-        // the sample index at one lane
+        // At two lanes each lane reads its own sample bank. At one lane the
+        // bank follows the sample index.
         if (LANES == 2) begin : g_banked
             assign pass_word = sample_data[lane][23:0];
         end else begin : g_shared
@@ -471,8 +471,8 @@ module capoeira_cr #(
         assign phase_feed  = phase_mode & pass_valid[lane];
         assign output_feed = output_mode & pass_valid[lane];
 
-        // Product operands. Operands of idle or zero-filled slots are held at
-        // zero, so that no stale read data enters the arithmetic.
+        // Operands of idle or zero-filled slots are held at zero, so that no
+        // stale read data enters the arithmetic.
         always_comb begin
             sample_i = 12'sd0;
             sample_q = 12'sd0;
@@ -508,8 +508,8 @@ module capoeira_cr #(
             .product_q (product_q[16*lane +: 16])
         );
 
-        // Rotator operands: products in the phase pass, samples scaled by 16
-        // in the output pass
+        // Rotator operands are the products in the phase pass and the
+        // samples scaled by 16 in the output pass
         always_comb begin
             rotate_valid = 1'b0;
             rotate_i     = 16'sd0;

@@ -3,7 +3,7 @@
 // ============================================================================
 module east_output #(
     parameter int LANES = 2,
-    parameter int DEPTH = 24
+    parameter int DEPTH = 20
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -37,7 +37,7 @@ module east_output #(
     // ------------------------------------------------------------------------
     // Rounding and saturation
     // ------------------------------------------------------------------------
-    // The three lowest bits only decide the rounding through bit 3
+    // Bits 2 to 0 lie below the rounding bit and are dropped
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic logic [11:0] round_clamp(input logic [17:0] value);
         logic signed [14:0] rounded;

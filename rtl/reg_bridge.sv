@@ -54,8 +54,8 @@ module reg_bridge (
     // ------------------------------------------------------------------------
     // Held fields
     // ------------------------------------------------------------------------
-    // No reset here: a reset of either side must never hand cleared fields
-    // to an access that the core has already caught.
+    // These fields have no reset, so that a reset of either side cannot hand
+    // cleared fields to an access that the core has already caught.
     always_ff @(posedge clk) begin
         if (start) begin
             access_write      <= reg_write;

@@ -3,7 +3,7 @@
 // ============================================================================
 module sequencer #(
     parameter int LANES           = 2,
-    parameter int OUTPUT_CAPACITY = 25
+    parameter int OUTPUT_CAPACITY = 21
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -131,8 +131,10 @@ module sequencer #(
                 state_next = STATE_OUTPUT;
             end
             STATE_OUTPUT: begin
-                if (output_finished) begin
-                    state_next = (iteration == iteration_count) ? STATE_IDLE : STATE_SOFT;
+                if (output_finished && iteration == iteration_count) begin
+                    state_next = STATE_IDLE;
+                end else if (output_finished) begin
+                    state_next = STATE_SOFT;
                 end
             end
             STATE_SOFT: begin
