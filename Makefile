@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all views synth floorplan pdn place repair groute check-floorplan clean
+.PHONY: all views synth floorplan pdn place repair groute check-floorplan clean image
 all: repair
 
 # ------------------------------------------------------------------------------
@@ -116,3 +116,14 @@ check-floorplan:
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair groute)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+IMAGE_STAGE      ?= repair
+IMAGE_RESOLUTION ?= 1.6
+
+image:
+	IMAGE_DB=$(BUILD_DIR)/$(IMAGE_STAGE)/$(IMAGE_STAGE).odb IMAGE_PNG=$(BUILD_DIR)/$(IMAGE_STAGE)/layout.png \
+	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl

@@ -1,0 +1,24 @@
+=================
+Capoeira-CR runs
+=================
+
+Table 1 lists every run that decided something, with the stage it reached and
+its figures at the slow corner. Each run has a record beside this file.
+
+.. table:: Table 1. Runs
+
+   ===== ============ ============== ======== ========== ======== ========= ===== ==============================
+   Run   Commit       Stage reached  WNS (ns) TNS (ns)   Hold     Overflow  DRC   Area
+   ===== ============ ============== ======== ========== ======== ========= ===== ==============================
+   r01   db6c8ac (1)  synthesis      -0.54    -35        not run  n/a       n/a   79,608 cells, 483,127 um2
+   r02   db6c8ac      repair         +0.11    0          not run  n/a       n/a   79,528 cells, 482,369 um2 (2)
+   r03   db6c8ac (1)  global route   -3.02    -215       not run  1,815     n/a   as r02
+   ===== ============ ============== ======== ========== ======== ========= ===== ==============================
+
+(1) The working tree before this commit, while the units were being
+integrated. (2) Synthesized cells; 74% of the
+core is covered after repair.
+
+WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
+ideal clocks, of r03 with global-route parasitics. No run has reached the clock
+tree, so hold is not yet timed.
