@@ -122,8 +122,9 @@ clean:
 # ------------------------------------------------------------------------------
 IMAGE_STAGE      ?= repair
 IMAGE_RESOLUTION ?= 1.6
+IMAGE_CONGESTION ?= 0
 
 image:
 	IMAGE_DB=$(BUILD_DIR)/$(IMAGE_STAGE)/$(IMAGE_STAGE).odb IMAGE_PNG=$(BUILD_DIR)/$(IMAGE_STAGE)/layout.png \
-	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_CONGESTION=$(IMAGE_CONGESTION) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl

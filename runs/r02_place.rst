@@ -14,6 +14,8 @@ ran again from an empty checkout in ``.ci/run`` and gave the same densities.
 
 .. image:: r02_place.png
 
+The picture was drawn by ``make image`` and reduced for the record.
+
 Outline
 =======
 

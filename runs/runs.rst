@@ -12,7 +12,7 @@ its figures at the slow corner. Each run has a record beside this file.
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
    r01   db6c8ac (1)  synthesis      -0.54    -35        not run  n/a       n/a   79,608 cells, 483,127 um2
    r02   db6c8ac      repair         +0.11    0          not run  n/a       n/a   79,528 cells, 482,369 um2 (2)
-   r03   db6c8ac (1)  global route   -3.02    -215       not run  1,815     n/a   as r02
+   r03   db6c8ac      global route   -3.02    -215       not run  1,815     n/a   as r02
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being

@@ -3,7 +3,9 @@
 # ==============================================================================
 
 read_db $::env(IMAGE_DB)
-save_image -resolution $::env(IMAGE_RESOLUTION) \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(IMAGE_PNG)
+
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION)} {
+    lappend options -display_option {{Heat Maps/Routing Congestion} true}
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)

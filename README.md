@@ -81,10 +81,16 @@ Open items stand in signoff/pending. Known weaknesses that no check covers yet:
 - Trial global routing of run r03 overflows (1,815 edges, mostly in the vertical
   channels between SRAMs), and setup with global-route parasitics falls to
   -3.02 ns. Congestion is the next floorplan work.
-- Five mutants survive: the test pin of one clock gate inverted and the intake
-  clock enable stuck at 1 (power only, invisible at the ports), the first stage
-  of the register-side reset synchronizer without reset, and two conditions in
-  the refinement step of the peak search. The last two need a better test.
+- Five of the fifty drawn mutants survive (both bars are met). Two change only
+  power and are invisible at the ports: the test pin of one clock gate inverted
+  and the intake clock enable stuck at 1. One leaves the first stage of the
+  register-side reset synchronizer without reset, which releases that domain
+  one edge early, within what the specification allows. Two sit in the
+  refinement step of the peak search and change nothing that can be reached: the
+  squaring step reloads a register with the value that it already holds, and the
+  sums of the outer bins are formed from registers that no longer change. No
+  test can catch these last three as the specification stands, and the design
+  is not changed to remove them.
 - No case saturates the output clamp or reaches the largest FFT range.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   (rotation CORDIC, 16 iterations) and the peak search came out larger than
