@@ -32,7 +32,9 @@ Case          Bursts
 workload      three full bursts of 1,024 samples with C = 2
 lengths       1, 2, 3, 17, 511 and 1,023 samples with C = 1
 edges         256 samples at the ends of the frequency range, around zero and
-              half a bin from a bin, without noise or soft errors, C = 1
+              half a bin from a bin, without noise or soft errors, C = 1, and
+              1,024 clipped full-scale samples whose corrected outputs
+              saturate and whose FFT reaches the largest block range
 zero_soft     64 samples with every soft symbol zero, C = 1
 errors        a stray sample, a restart, an overlong burst, a short and a long
               soft set, C = 1
@@ -71,8 +73,10 @@ LAST  = 1 << 25
 # -----------------------------------------------------------------------------
 
 AMPLITUDE        = 1900
+OVERDRIVE        = 2417
 NOISE            = 12.0
 SOFT_AMPLITUDE   = 90
+SOFT_FULL_SCALE  = 127
 SOFT_SPREAD      = 8
 SIGN_ERROR_RATES = (0.04, 0.015, 0.005)
 
@@ -88,11 +92,11 @@ def qpsk_symbols(rng, length):
     return [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(length)]
 
 
-def received_samples(rng, symbols, offset, phase, noise=NOISE):
+def received_samples(rng, symbols, offset, phase, noise=NOISE, amplitude=AMPLITUDE / math.sqrt(2)):
     samples = []
     for n, (a, b) in enumerate(symbols):
         angle = 2 * math.pi * (offset * n + phase)
-        carrier = complex(a, b) * complex(math.cos(angle), math.sin(angle)) * AMPLITUDE / math.sqrt(2)
+        carrier = complex(a, b) * complex(math.cos(angle), math.sin(angle)) * amplitude
         if noise:
             carrier += complex(rng.gauss(0.0, noise), rng.gauss(0.0, noise))
         i = model.round_half_up(carrier.real)
@@ -155,8 +159,18 @@ def case_lengths(rng):
 def case_edges(rng):
     half_bin = 0.5 / model.BINS
     offsets = (+0.4995, -0.5, 0.0, -0.4995, +0.0002, -0.0002, +half_bin, -half_bin)
-    return [clean_record(rng, 256, offset, 0.125 * index, 1, ideal=True)
-            for index, offset in enumerate(offsets)]
+    records = [clean_record(rng, 256, offset, 0.125 * index, 1, ideal=True)
+               for index, offset in enumerate(offsets)]
+
+    # Clipped full-scale burst
+    # Products never exceed 16,256, so an FFT stage only reaches 16,384 after an
+    # earlier stage drops to range 0. The offset, phase and overdrive were tuned
+    # on the model so that both happen and corrected samples also saturate.
+    symbols = qpsk_symbols(rng, 1024)
+    samples = received_samples(rng, symbols, +0.37548, 0.3137, 0.0, OVERDRIVE)
+    soft = [model.pack_symbol(a * SOFT_FULL_SCALE, b * SOFT_FULL_SCALE) for a, b in symbols]
+    records.append(Record(burst_words(samples), 1, [soft]))
+    return records
 
 
 def case_zero_soft(rng):
