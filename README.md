@@ -91,7 +91,6 @@ Open items stand in signoff/pending. Known weaknesses that no check covers yet:
   sums of the outer bins are formed from registers that no longer change. No
   test can catch these last three as the specification stands, and the design
   is not changed to remove them.
-- No case saturates the output clamp or reaches the largest FFT range.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   (rotation CORDIC, 16 iterations) and the peak search came out larger than
   planned. LANES = 1 would come nearer but misses the 8,000-cycle bound.
