@@ -26,7 +26,7 @@ commit db6c8ac unless the run says otherwise.
 | LANES | 1 to 3 | 2 (1 misses the iteration bound: 8,382 cycles) | r01, unit bench |
 | Core clock, setup at ss 100 C, placed, ideal clocks | 79 MHz, WNS within 5% of the period | +0.11 ns, TNS 0 after repair (-1.44 ns after global placement) | r02 |
 | Region density at placement | about 55% | east gap 56.9%, spine 54.0% | r02 |
-| Outline (45% rule, aspect 1.4) | core from macros with halos and cells / 0.45 | core 2,091.6 x 1,493.3 um (3.12 mm2), aspect 1.4007; die 2,111.9 x 1,515.0 um | r02 |
+| Outline (45% rule, aspect 1.4) | core from macros with halos and cells / 0.45 | core 2,091.6 x 1,493.3 um (3.12 mm2), aspect 1.4007; die 2,111.9 x 1,515.0 um; utilization 74% after repair (cells, taps and macros) | r02 |
 | Setup uncertainty | 0.38 ns | in the SDC of both modes | - |
 | Hold uncertainty | 40 ps | in the SDC; hold not yet timed (no clock tree) | - |
 | Max transition | 1.2 ns | not yet measured | - |
