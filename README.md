@@ -35,7 +35,7 @@ commit db6c8ac unless the run says otherwise.
 | Idle standard-cell power | at most 15% of full load | not yet measured | - |
 | Static IR drop | 2% in the block (3% with the top) | not yet measured | - |
 | Coverage | 90% lines and branches | 99.3% lines, 99.2% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | signoff mutants (CI) |
 
 ## Tools
 
@@ -81,16 +81,17 @@ Open items stand in signoff/pending. Known weaknesses that no check covers yet:
 - Trial global routing of run r03 overflows (1,815 edges, mostly in the vertical
   channels between SRAMs), and setup with global-route parasitics falls to
   -3.02 ns. Congestion is the next floorplan work.
-- Five of the fifty drawn mutants survive (both bars are met). Two change only
+- Six of the fifty drawn mutants survive (both bars are met). Two change only
   power and are invisible at the ports: the test pin of one clock gate inverted
   and the intake clock enable stuck at 1. One leaves the first stage of the
   register-side reset synchronizer without reset, which releases that domain
-  one edge early, within what the specification allows. Two sit in the
-  refinement step of the peak search and change nothing that can be reached: the
-  squaring step reloads a register with the value that it already holds, and the
-  sums of the outer bins are formed from registers that no longer change. No
-  test can catch these last three as the specification stands, and the design
-  is not changed to remove them.
+  one edge early, within what the specification allows. Three change nothing
+  that can be reached: the squaring step of the peak search reloads a register
+  with the value that it already holds, the sums of the outer bins are formed
+  from registers that no longer change, and the sequencer's load offset is
+  recomputed from a burst length that stays constant while a burst is stored. No
+  test can catch these as the specification stands, and the design is not
+  changed to remove them.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   (rotation CORDIC, 16 iterations) and the peak search came out larger than
   planned. LANES = 1 would come nearer but misses the 8,000-cycle bound.
