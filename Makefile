@@ -24,8 +24,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all views synth floorplan pdn place repair groute check-floorplan clean image
-all: repair
+.PHONY: all views synth floorplan pdn place repair cts groute droute final check-floorplan clean image \
+        clock-report hold-buffer-area flight-report power-sources signoff scan-sim
+all: final
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -102,9 +103,21 @@ repair: place
 	$(call stage,repair,flow/repair.tcl $(SETUP),place,\
 	    $(OPENROAD_RUN) flow/repair.tcl)
 
-groute: repair
-	$(call stage,groute,flow/groute.tcl $(SETUP),repair,\
+cts: repair
+	$(call stage,cts,flow/cts.tcl $(SETUP),repair,\
+	    $(OPENROAD_RUN) flow/cts.tcl)
+
+groute: cts
+	$(call stage,groute,flow/groute.tcl $(SETUP),cts,\
 	    $(OPENROAD_RUN) flow/groute.tcl)
+
+droute: groute
+	$(call stage,droute,flow/droute.tcl $(SETUP),groute,\
+	    $(OPENROAD_RUN) flow/droute.tcl)
+
+final: droute
+	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),droute,\
+	    $(OPENROAD_RUN) flow/final.tcl && scripts/write_gds.sh)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -114,8 +127,60 @@ CHECK_DB ?= $(BUILD_DIR)/place/place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Own checks of the targets that the sign-off command does not measure. Each
+# prints NAME PASS or NAME FAIL, exits 1 on a failure and keeps its log in
+# build/checks/.
+REPORT_STAGE ?= final
+CHECKS       := $(BUILD_DIR)/checks
+CHECK_RUN     = $(OPENROAD) -threads 4 -no_init -no_splash -exit
+
+clock-report:
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    CLOCK_STAGE=$(REPORT_STAGE) CLOCK_CORNER=$$corner $(CHECK_RUN) scripts/clock_report.tcl \
+	        | tee $(CHECKS)/clock_report_$$corner.log || exit 1; \
+	done
+
+hold-buffer-area:
+	@mkdir -p $(CHECKS)
+	REPORT_STAGE=$(REPORT_STAGE) $(CHECK_RUN) scripts/hold_buffer_area.tcl | tee $(CHECKS)/hold_buffer_area.log
+
+flight-report:
+	@mkdir -p $(CHECKS)
+	REPORT_STAGE=$(REPORT_STAGE) $(CHECK_RUN) scripts/flight_report.tcl | tee $(CHECKS)/flight_report.log
+
+scan-sim:
+	@mkdir -p $(CHECKS)
+	SCAN_STAGE=$(REPORT_STAGE) SCAN_OUT=$(BUILD_DIR)/scan/$(REPORT_STAGE) \
+	    scripts/scan_shift_sim.sh | tee $(CHECKS)/scan_shift.log
+
+# The feed points follow the power grid, so they are written again from the
+# grid stage and the sign-off configuration reads them.
+power-sources: pdn
+	REPORT_STAGE=pdn $(CHECK_RUN) scripts/power_sources.tcl
+	signoff validate signoff/capoeira_cr.toml
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Rebuilds what changed, runs the sign-off command and every own check, and
+# writes the summary with the row for the run table. Each step runs even
+# when an earlier one fails, and the summary fails unless all passed.
+OWN_CHECKS = clock-report hold-buffer-area flight-report scan-sim four-state idle-power
+OWN_LOGS   = $(addprefix $(CHECKS)/,clock_report_slow.log clock_report_fast.log hold_buffer_area.log \
+             flight_report.log scan_shift.log four_state.log idle_power.log check_floorplan.log)
+
+signoff: final
+	@mkdir -p $(CHECKS)
+	-signoff run signoff/capoeira_cr.toml -j 8 2>&1 | tee $(CHECKS)/signoff.log
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) REPORT_STAGE=final
+	-$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/final/final.odb 2>&1 | tee $(CHECKS)/check_floorplan.log
+	python3 scripts/run_summary.py $(BUILD_DIR)/signoff/capoeira_cr/report.json $(OWN_LOGS) \
+	    | tee $(CHECKS)/summary.txt
+	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt
+
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair groute)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final scan checks)
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -21,6 +21,10 @@ set_load 0.030 [get_ports {dec_in_ready dec_out_*}]
 # ------------------------------------------------------------------------------
 set_max_transition 1.2 [current_design]
 
+# Clock nets are built to the flight revision's 0.9 ns already, because the
+# flight ECO may not touch the tree.
+set_max_transition 0.9 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # On-chip variation
 # ------------------------------------------------------------------------------

@@ -1,9 +1,11 @@
 # ==============================================================================
-# groute.tcl  Trial global route of the repaired placement
+# groute.tcl  Global route and its reports
 # ==============================================================================
 
 source flow/setup.tcl
-open_stage repair
+open_stage cts
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ------------------------------------------------------------------------------
 # Capacity
@@ -14,18 +16,53 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-# The clocks have no tree yet. Their nets, the only ones with hundreds of
-# sinks, are left out of the trial.
-global_route -allow_congestion -verbose -skip_large_fanout_nets 250 \
+# The run goes on with overflow, so that the detailed router and the reports
+# show where it lies.
+global_route -allow_congestion -verbose -congestion_iterations 30 \
     -congestion_report_file $build_dir/groute/congestion.rpt
 
+# ------------------------------------------------------------------------------
+# Timing on route parasitics
+# ------------------------------------------------------------------------------
+# Repair runs before the route, with placement parasitics. An incremental
+# repair_design on route parasitics had not finished its first pass over the
+# 85,000 nets after 20 minutes, so the route's timing is reported here and
+# mended after detailed routing.
 estimate_parasitics -global_routing
 report_tns -max
 report_wns -max
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The rules on the SRAM inputs come from the antenna gate areas that the view
+# copies add, since the kit's LEFs give none. The first pass found 1,206
+# violations and put in 4,507 diodes, but rerouting their 4,032 nets through
+# the overflowing channels had not ended after 25 minutes, so the repair waits
+# for a route without overflow and the count is only reported here.
+check_antennas -report_file $build_dir/groute/antennas.rpt
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_design_area
+report_tns -max
+report_wns -max
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+    > $build_dir/groute/endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+    > $build_dir/groute/hold_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} \
+    > $build_dir/groute/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/groute/rules.txt
 
 write_stage groute

@@ -42,24 +42,27 @@ proc read_technology {} {
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 # The flow times the functional mode with scan_en left free, so that repair
-# also sees the shift paths into the scan inputs. scan_en arrives with the
-# clock edge here, because its tree must fit the 12.658 ns period in this
-# session, while shift mode gives it 30 ns.
+# also sees the shift paths into the scan inputs. Both sign-off modes hold
+# scan_en constant, so its own arrival only has to settle within the 30 ns
+# that shift mode leaves after the port budget, and it has no hold bound.
 proc read_constraints {} {
     global platform_dir
     read_sdc constraints/capoeira_cr.func.sdc
+    set core_clock [at_mean_arrival clk_core]
+    set reg_clock  [at_mean_arrival clk_reg]
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0.0 -clock clk_core [get_ports scan_en]
-    set_input_delay 0.0 -clock clk_reg -add_delay [get_ports scan_en]
+    set_max_delay 30.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 
     # The scan ports, which the functional constraints cut, are timed on the
-    # clock of their chain and, like scan_en, arrive with its edge.
+    # clock of their chain and arrive with its mean edge.
     unset_path_exceptions -from [get_ports {scan_in[*]}]
     unset_path_exceptions -to [get_ports {scan_out[*]}]
     foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-        set clock [expr {$bit < 15 ? "clk_core" : "clk_reg"}]
-        set_input_delay  0.0 -clock $clock [get_ports "scan_in\[$bit\]"]
-        set_output_delay 0.0 -clock $clock [get_ports "scan_out\[$bit\]"]
+        set clock [expr {$bit < 15 ? $core_clock : $reg_clock}]
+        set_input_delay  0.0 {*}$clock [get_ports "scan_in\[$bit\]"]
+        set_output_delay 0.0 {*}$clock [get_ports "scan_out\[$bit\]"]
     }
 
     source $platform_dir/setRC.tcl
@@ -69,11 +72,24 @@ proc read_constraints {} {
     set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 }
 
+# Stages after the clock tree read the constraints with the tree built, so
+# that the port budgets count from the mean clock arrival.
 proc open_stage {name} {
-    global build_dir
+    global build_dir platform_dir
     read_libraries
     read_db $build_dir/$name/$name.odb
+
+    # The port budgets refer to the register nearest the mean clock arrival,
+    # which needs wire delays, so parasitics come before the constraints.
+    if {$name ni {floorplan pdn place repair}} {
+        set ::clock_tree_built 1
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    }
     read_constraints
+    if {$name ni {floorplan pdn place repair}} {
+        set_propagated_clock [all_clocks]
+    }
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 

@@ -414,4 +414,5 @@ foreach {name x_low y_low x_high y_high} $regions {
 # Verdict
 # ------------------------------------------------------------------------------
 puts "check_floorplan: $misses misses and $open open items in $database"
+puts [expr {$misses ? "CHECK_FLOORPLAN FAIL" : "CHECK_FLOORPLAN PASS"}]
 if {$misses} { exit 1 }

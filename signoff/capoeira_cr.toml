@@ -1,5 +1,6 @@
-include = "signoff/capoeira_cr.limits.toml"
-design  = "design.json"
+include  = ["signoff/capoeira_cr.limits.toml", "signoff/capoeira_cr.sources.toml"]
+design   = "design.json"
+patience = 4                        # 80,000 cells and eight SRAMs
 
 # ==============================================================================
 # Implementation files
@@ -19,6 +20,15 @@ sdc  = ["constraints/capoeira_cr.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/capoeira_cr.shift.sdc"]
+
+# ==============================================================================
+# Power
+# ==============================================================================
+# The busy window of the workload run is the full load, which sets the
+# static drop.
+[power]
+from_ns = "busy_start_ns"
+to_ns   = "busy_end_ns"
 
 # ==============================================================================
 # Macros

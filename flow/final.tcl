@@ -1,0 +1,46 @@
+# ==============================================================================
+# final.tcl  Fill, extraction and hand-off views
+# ==============================================================================
+
+source flow/setup.tcl
+open_stage droute
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_stage final
+write_def $build_dir/final/final.def
+write_verilog $build_dir/final/final.v
+write_verilog -include_pwr_gnd $build_dir/final/final_pg.v
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/final.spef
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+report_design_area
+report_tns -max
+report_wns -max
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+    > $build_dir/final/endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+    > $build_dir/final/hold_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} \
+    > $build_dir/final/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/final/rules.txt
