@@ -25,7 +25,7 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
 .PHONY: all views synth floorplan pdn place repair cts groute droute final check-floorplan clean image \
-        clock-report hold-buffer-area flight-report power-sources signoff scan-sim
+        clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state
 all: final
 
 # ------------------------------------------------------------------------------
@@ -154,6 +154,12 @@ scan-sim:
 	SCAN_STAGE=$(REPORT_STAGE) SCAN_OUT=$(BUILD_DIR)/scan/$(REPORT_STAGE) \
 	    scripts/scan_shift_sim.sh | tee $(CHECKS)/scan_shift.log
 
+# The four-state build takes about half an hour in Icarus and is kept while
+# its sources stay the same.
+four-state:
+	@mkdir -p $(CHECKS)
+	FOUR_STATE_DIR=$(BUILD_DIR)/four_state scripts/four_state_sim.sh | tee $(CHECKS)/four_state.log
+
 # The feed points follow the power grid, so they are written again from the
 # grid stage and the sign-off configuration reads them.
 power-sources: pdn
@@ -180,7 +186,7 @@ signoff: final
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final scan checks)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final scan checks four_state)
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -697,6 +697,12 @@ revision already, because the flight ECO may not touch it. Skew must stay under
 0.7 ns and insertion delay under 3.5 ns. The SRAM clock pins are balanced with
 the flops that capture their read data.
 
+Each clock enters through a ``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which
+drives the wire to the root buffer at the middle of the sinks. The tree builder
+takes each unit gate as a sink of the root tree, builds a tree below every gate
+and balances the gated and free branches with delay buffers. Clock nets are
+routed on met3 and met4 at the default width and spacing.
+
 Scan
 ====
 

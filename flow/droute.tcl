@@ -11,9 +11,8 @@ open_stage groute
 # The iteration cap bounds a run that does not converge, so that its
 # violations are written out rather than lost with the session.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+# The layers come from set_routing_layers in open_stage.
 detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter $end_iteration \
     -output_drc $build_dir/droute/drc.rpt \
     -output_maze $build_dir/droute/maze.log \
