@@ -25,7 +25,7 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
 .PHONY: all views synth floorplan pdn place repair cts groute droute final check-floorplan clean image \
-        clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state
+        clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state idle-power
 all: final
 
 # ------------------------------------------------------------------------------
@@ -136,10 +136,12 @@ CHECK_RUN     = $(OPENROAD) -threads 4 -no_init -no_splash -exit
 
 clock-report:
 	@mkdir -p $(CHECKS)
+	status=0; \
 	for corner in slow fast; do \
 	    CLOCK_STAGE=$(REPORT_STAGE) CLOCK_CORNER=$$corner $(CHECK_RUN) scripts/clock_report.tcl \
-	        | tee $(CHECKS)/clock_report_$$corner.log || exit 1; \
-	done
+	        | tee $(CHECKS)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 hold-buffer-area:
 	@mkdir -p $(CHECKS)
@@ -159,6 +161,10 @@ scan-sim:
 four-state:
 	@mkdir -p $(CHECKS)
 	FOUR_STATE_DIR=$(BUILD_DIR)/four_state scripts/four_state_sim.sh | tee $(CHECKS)/four_state.log
+
+idle-power:
+	@mkdir -p $(CHECKS)
+	POWER_STAGE=$(REPORT_STAGE) bash scripts/idle_power.sh | tee $(CHECKS)/idle_power.log
 
 # The feed points follow the power grid, so they are written again from the
 # grid stage and the sign-off configuration reads them.
@@ -186,7 +192,7 @@ signoff: final
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final scan checks four_state)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final scan checks four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -28,6 +28,7 @@ write_verilog -include_pwr_gnd $build_dir/final/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/final.spef
+read_spef $build_dir/final/final.spef
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -13,12 +13,17 @@ its figures at the slow corner. Each run has a record beside this file.
    r01   db6c8ac (1)  synthesis      -0.54    -35        not run  n/a       n/a   79,608 cells, 483,127 um2
    r02   db6c8ac      repair         +0.11    0          not run  n/a       n/a   79,528 cells, 482,369 um2 (2)
    r03   db6c8ac      global route   -3.02    -215       not run  1,815     n/a   as r02
+   r04   290b5a8 (3)  GDS, sign-off  -3.58    -34.5      -0.248   3,184     1,721 84,836 cells, 590,550 um2
+   r05   df8cd4d (4)  placement      n/a      n/a        n/a      n/a       n/a   did not legalize
+   r06   df8cd4d (4)  placement      n/a      n/a        n/a      n/a       n/a   stopped, densities worse
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
 integrated. (2) Synthesized cells; 74% of the
-core is covered after repair.
+core is covered after repair. (3) Placement of r02, later stages of this
+commit; WNS and TNS from the sign-off at ss with extracted parasitics, hold at
+ff, DRC as the router's markers. (4) With a change that was not kept.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
-ideal clocks, of r03 with global-route parasitics. No run has reached the clock
-tree, so hold is not yet timed.
+ideal clocks, of r03 with global-route parasitics, of r04 from the sign-off
+command on the routed and extracted database.

@@ -344,7 +344,10 @@ proc cell_area_in {x_low y_low x_high y_high} {
     global block
     set area 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        # Fill and taps stand in every free site once the layout is done.
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isFiller]} continue
         set box [$inst getBBox]
         set width  [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
         set height [expr {min([$box yMax], $y_high) - max([$box yMin], $y_low)}]

@@ -57,3 +57,43 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ==============================================================================
+# Crossings between clk_reg and clk_core
+# ==============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.u_bridge.request", "u_reg_port.u_file.acknowledge", "u_reg_port.u_file.irq"]
+reason = "the four-phase request and acknowledge and the interrupt level each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "outside pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+modes  = ["func"]
+reason = "outside pin, asserted asynchronously and released through the register-side reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_bridge.access_address", "u_reg_port.u_bridge.access_write", "u_reg_port.u_bridge.access_write_data"]
+reason = "held fields of a register transfer, steady while the request is up; the core uses them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_file.access_read_data"]
+reason = "read data held while the acknowledge is up; the register side copies it only after the synchronized acknowledge"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register field lies in bits 3:0; the other write-data bits are reserved and ignored"

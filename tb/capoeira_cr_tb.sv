@@ -982,11 +982,17 @@ module capoeira_cr_tb;
         beat_phase        = dec_out_phase;
     endfunction
 
+    // A reset is judged from 1 ns after its assertion, because the outputs
+    // clear through the reset synchronizer's asynchronous path.
+    realtime core_reset_at = 0.0;
+    always @(negedge rst_core_n)
+        core_reset_at = $realtime;
+
     function automatic void core_port_checks();
         bit soft_closed;
 
         if (!rst_core_n) begin
-            if (smp_ready || dec_in_ready || dec_out_valid)
+            if ($realtime - core_reset_at >= 1.0 && (smp_ready || dec_in_ready || dec_out_valid))
                 fail($sformatf("core in reset, but smp_ready %0d dec_in_ready %0d dec_out_valid %0d",
                                smp_ready, dec_in_ready, dec_out_valid));
             return;
@@ -1263,6 +1269,10 @@ module capoeira_cr_tb;
     logic        req_at_edge   = 1'b0;
     logic        write_at_edge = 1'b0;
     logic        ack_before    = 1'b0;
+    realtime     reg_reset_at  = 0.0;
+
+    always @(negedge rst_reg_n)
+        reg_reset_at = $realtime;
     logic [31:0] rdata_before  = 32'd0;
     int          irq_one_run   = 0;
     int          irq_zero_run  = 0;
@@ -1285,7 +1295,7 @@ module capoeira_cr_tb;
         int         slot;
 
         if (!rst_reg_n) begin
-            if (reg_ack || reg_rdata != 32'd0 || reg_irq)
+            if ($realtime - reg_reset_at >= 1.0 && (reg_ack || reg_rdata != 32'd0 || reg_irq))
                 fail($sformatf("register side in reset, but reg_ack %0d reg_rdata %08h reg_irq %0d", reg_ack, reg_rdata, reg_irq));
             ack_before   = 1'b0;
             rdata_before = 32'd0;
