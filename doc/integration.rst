@@ -116,20 +116,24 @@ Feed points
 -----------
 
 The block's grid is fed at the ends of its met5 straps on the west and east die
-edges. The top must join every strap end on both edges. Table 4 will give the
-current at each feed once the block's IR run has measured it. No figure is given
-yet, so every row stands as to be measured.
+edges. The top must join every strap end on both edges. Table 4 gives the
+current at the feed points, from the sign-off IR run of r04 at the typical
+corner, over the busy window of the workload (92.3 mW in all, 53.0 mW of it in
+the SRAMs). Each edge has 54 feed points for each net.
 
-.. table:: Table 4. Current at the feed points
+.. table:: Table 4. Current at the feed points, run r04
 
-   ====== ====== ====================
-   Edge   Net    Current
-   ====== ====== ====================
-   West   VDD    to be measured
-   West   VSS    to be measured
-   East   VDD    to be measured
-   East   VSS    to be measured
-   ====== ====== ====================
+   ====== ====== ============ ==================
+   Edge   Net    Total (mA)   Largest point (mA)
+   ====== ====== ============ ==================
+   West   VDD    24.7         2.45
+   West   VSS    24.6         2.41
+   East   VDD    26.6         1.52
+   East   VSS    26.7         1.70
+   ====== ====== ============ ==================
+
+The block's drop from these points was 0.31% (5.6 mV) in that run. The figures
+come from a layout that is not signed off and will move with it.
 
 The block's power is measured on the testbench workload. The SRAMs are counted at
 5 mW each, 40 mW for one instance, which is an estimate because their models are
