@@ -12,8 +12,9 @@ source flow/setup.tcl
 
 set stage       $::env(CLOCK_STAGE)
 set corner      $::env(CLOCK_CORNER)
-set skew_limit  0.7
-set delay_limit 3.5
+set skew_limit       0.7
+set delay_limit      3.5
+set transition_limit 0.9
 
 read_libraries
 read_db $build_dir/$stage/$stage.odb
@@ -94,6 +95,25 @@ foreach clock [lsort [dict keys $latencies]] {
         [lindex $early 0] [lindex $late 0] $skew $result]
     puts "    earliest [lindex $early 1]"
     puts "    latest   [lindex $late 1]"
+}
+# Transition at the sinks, the far ends of every clock net. The slew
+# property gives the slow corner's, so it is judged with that corner only.
+if {$corner eq "slow"} {
+    set worst_slew 0.0
+    set worst_pin  ""
+    set over       0
+    foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "NULL"} continue
+        if {$slew > $transition_limit} { incr over }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  [get_full_name $pin]
+        }
+    }
+    puts [format "clock transition at the sinks: worst %.3f ns at %s, %d sinks over %.1f ns" \
+        $worst_slew $worst_pin $over $transition_limit]
+    if {$over} { set failed 1 }
 }
 puts "clock_report: [expr {[llength $sinks] - $tied}] sinks, $tied SRAM clock pins without a clock"
 if {$tied != 2} {

@@ -30,7 +30,7 @@ from the final database of that run, with the flow of commit 290b5a8.
 | Core clock, setup at ss 100 C | 79 MHz, no negative slack | -3.58 ns, 80 endpoints (derotator lane 0 and peak search) | r04 |
 | Hold at ff, 40 ps uncertainty | no negative slack | -0.248 ns, 30 endpoints | r04 |
 | Max transition, core nets | 1.2 ns | 1,060 pins over at ss, worst 5.73 ns | r04 |
-| Clock-net transition (finding R3) | 0.9 ns at ss | up to 1.60 ns at ss on the clk_reg leaves; 1,119 ps at tt against the sign-off's 150 ps | r04 |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 1.30 ns at ss, 23 sinks over (clock report); 1.60 ns in the sign-off's slew report; 1,119 ps at tt against the sign-off's 150 ps | r04 |
 | Clock skew at ss | 0.7 ns | 1.94 ns (latency 4.25 to 6.18 ns); 0.82 ns at ff | r04, clock report |
 | Insertion delay at ss | 3.5 ns | 6.18 ns | r04, clock report |
 | Hold buffers | under 8% of cell area | 0.23% (138 buffers) | r04 |
@@ -110,9 +110,10 @@ Open items stand in signoff/pending. Known weaknesses that no check covers yet:
 - The clock tree misses skew (1.94 ns) and insertion delay (6.18 ns) at ss.
   Balancing delay buffers overshoot, and each clock buffer level costs 0.4 to
   0.5 ns at ss. The clk_reg leaves, routed across the north SRAM row, reach
-  1.60 ns of transition at ss. OpenSTA's slew report holds register clock pins
-  to the design's 1.2 ns rather than the SDC's 0.9 ns clock-path limit, so the
-  0.9 ns requirement is read from the report by hand.
+  1.60 ns of transition at ss in the sign-off's report (1.30 ns with the
+  flow's own extraction). That report holds register clock pins to the
+  design's 1.2 ns rather than the SDC's 0.9 ns clock-path limit, so the clock
+  report checks 0.9 ns at the sinks itself.
 - The sign-off rtl check finds 46 registers whose next state differs from the
   RTL, all top bits of multiplier products (for example
   `g_lane[0].u_product.u_ii.product[19]`), while equiv between the synthesized
