@@ -168,10 +168,14 @@ run, with ``--record``, wrote runs/signoff.csv and ended ``SIGNOFF FAIL`` with
 20 checks passed. Structure and crossings passed, and gatesim passed 22 of its
 24 items: every run passes on the synthesized and final netlists from three
 random starts, and one run (``backpressure``, seed 2, the errors case) fails
-from the all-ones start on both netlists, where SOFT_ERROR stays clear. The
-RTL fails the same way under Verilator's all-ones start, so the cause lies in
-state that the reset does not set, in the design or in the testbench, and it
-is not found yet. The other failing checks kept the figures of Table 4.
+from the all-ones start on both netlists. The RTL fails the same way under
+Verilator's all-ones start. Traced on the RTL, the design set SOFT_ERROR at
+353,886 ns after a short soft phase, the testbench cleared it at 364,114 ns,
+and the design set it again at 442,201 ns when the next, too long, soft phase
+ended; the testbench's read at 438,103 ns expected it already set. Moving the
+testbench's expectation for a long phase to dec_in_last did not change this,
+so the fault is not found yet, and the testbench's interrupt model is the
+first suspect. The other failing checks kept the figures of Table 4.
 
 ``scripts/check_floorplan.tcl`` on the final database, with fill and taps left
 out, gave the spine 56.0% and the east gap 59.7%, both over about 55%, and the
