@@ -93,6 +93,36 @@ proc open_stage {name} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
+# The own checks read a stage with its best parasitics ahead of the
+# constraints. The route guides stored in a database are not loaded back into
+# the router, so a routed stage without SPEF falls back to the placement
+# estimate, and the returned description says so.
+proc open_report_stage {name} {
+    global build_dir platform_dir
+    read_libraries
+    read_db $build_dir/$name/$name.odb
+
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[llength [$net getGuides]]} { set guided 1; break }
+    }
+    source $platform_dir/setRC.tcl
+    set spef $build_dir/$name/$name.spef
+    if {[file exists $spef]} {
+        read_spef $spef
+        set parasitics "extracted, $name.spef"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+        if {$guided} { append parasitics ", as the stored global routes cannot be loaded" }
+    }
+
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    return $parasitics
+}
+
 proc write_stage {name} {
     global build_dir
     file mkdir $build_dir/$name

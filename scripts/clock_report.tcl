@@ -16,16 +16,8 @@ set skew_limit       0.7
 set delay_limit      3.5
 set transition_limit 0.9
 
-read_libraries
-read_db $build_dir/$stage/$stage.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-if {[file exists $build_dir/$stage/$stage.spef]} {
-    read_spef $build_dir/$stage/$stage.spef
-} else {
-    estimate_parasitics -placement
-}
+set parasitics [open_report_stage $stage]
+puts "clock_report: $stage at $corner, parasitics $parasitics"
 
 # ------------------------------------------------------------------------------
 # Sinks

@@ -20,37 +20,8 @@ if {![file exists $database]} {
     puts "FLIGHT_REPORT FAIL"
     exit 1
 }
-read_libraries
-read_db $database
-set block [ord::get_db_block]
-
-# The constraints take the register nearest the mean clock arrival as the
-# reference of every port budget, so the wires are annotated before they are
-# read. Otherwise the reference is chosen from unloaded clock nets.
-#
-# The global route guides stored in a database are not loaded back into the
-# router, so such a stage falls back to the placement estimate and says so.
-set spef   $build_dir/$stage/$stage.spef
-set guided 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} { set guided 1; break }
-}
-source $platform_dir/setRC.tcl
-if {[file exists $spef]} {
-    read_spef $spef
-    set parasitics "extracted, $stage.spef"
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from global routes"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-    if {$guided} { append parasitics ", as the stored global routes cannot be loaded" }
-}
-
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+set parasitics [open_report_stage $stage]
+set block      [ord::get_db_block]
 
 set failed 0
 puts "flight_report: $stage, parasitics $parasitics"
