@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all views synth floorplan pdn place repair cts groute droute final eco handoff-views eco-changes \
+.PHONY: all views synth floorplan pdn place repair cts groute droute post final eco handoff-views eco-changes \
         check-floorplan route-budget clean image \
         clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state idle-power
 all: final
@@ -116,8 +116,14 @@ droute: groute
 	$(call stage,droute,flow/droute.tcl $(SETUP),groute,\
 	    $(OPENROAD_RUN) flow/droute.tcl)
 
-final: droute
-	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),droute,\
+# Repair of slew, load and timing on extracted parasitics, with an
+# incremental route of the nets it touches and antenna rounds.
+post: droute
+	$(call stage,post,flow/post_route.tcl $(SETUP),droute,\
+	    $(OPENROAD_RUN) flow/post_route.tcl)
+
+final: post
+	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post,\
 	    $(OPENROAD_RUN) flow/final.tcl && scripts/write_gds.sh)
 
 # ------------------------------------------------------------------------------
@@ -232,7 +238,7 @@ signoff: final
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute final eco views scan checks checks_flight four_state power)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post final eco views scan checks checks_flight four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

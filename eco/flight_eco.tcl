@@ -108,6 +108,22 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A routed wire refers to the pins it was laid on. Repair moves pins between
+# nets, and a wire whose pins changed reads back with diagonal pieces
+# (DRT-1010), so the pins of every routed net are kept.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set start_pins [$net getName] [net_pins $net]
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -235,6 +251,17 @@ proc destroy_wires {insts} {
     return $destroyed
 }
 puts "flight_eco: [destroy_wires [lsort -unique $rerouted]] nets rerouted"
+
+set changed_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+    odb::dbWire_destroy $wire
+    incr changed_nets
+}
+puts "flight_eco: $changed_nets more nets rerouted, whose pins changed"
 
 global_route -end_incremental -allow_congestion
 

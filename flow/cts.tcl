@@ -14,12 +14,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # Tree settings
 # ------------------------------------------------------------------------------
 # Loads are in fF and lengths in um. The wire capacitance is that of met3,
-# the clock layer of the parasitic estimate. A leaf buffer drives about 28
-# flops with their wire, which keeps its output at 0.23 ns at ss.
+# the clock layer of the parasitic estimate. A leaf buffer drives about 20
+# flops with their wire within a box of 150 um half perimeter, which keeps
+# its output near 0.18 ns at ss. The routed slope at tt is about 0.64 of
+# that at ss, so this leaves room under the 150 ps bar at the clock pins.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_buffer  sky130_fd_sc_hd__clkbuf_16
 set wire_cap      0.215
-set leaf_load     130.0
+set leaf_load     100.0
+set leaf_span     150.0
+set leaf_slew     0.18
 set tree_levels   4
 set pull          0.65
 
@@ -70,7 +74,9 @@ proc split_items {items share} {
 }
 
 proc clusters_by_load {items limit} {
-    if {[llength $items] <= 1 || [items_load $items] <= $limit} {
+    global leaf_span
+    lassign [items_box $items] x0 y0 x1 y1
+    if {[llength $items] <= 1 || ([items_load $items] <= $limit && $x1 - $x0 + $y1 - $y0 <= $leaf_span)} {
         return [list $items]
     }
     lassign [split_items $items 0.5] first second
@@ -395,7 +401,7 @@ foreach level {level1 level2 level3 leaf} {
     set buffers {}
     foreach inst [$block getInsts] {
         if {[regexp "^clock_\[a-z\]+_${level}_\\d+\$" [$inst getName]]} {
-            lappend buffers [list $inst [sink_pins $inst] [expr {$level eq "leaf" ? 0.25 : 0.6}] [$inst getMaster]]
+            lappend buffers [list $inst [sink_pins $inst] [expr {$level eq "leaf" ? $leaf_slew : 0.6}] [$inst getMaster]]
         }
     }
     foreach name [lrange $clock_buffers 1 end] {

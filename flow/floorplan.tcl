@@ -144,9 +144,23 @@ set placement [list \
     [lindex $soft_banks 0]     $soft_x       $soft_south_y MX    \
     [lindex $soft_banks 1]     $soft_x       $soft_north_y R0    ]
 
+# After the quarter turn, the sample banks' met4 pins lie across the met3
+# tracks, 0.68 um apart, and off them by a fixed fraction. Each sample bank
+# moves down by at most half a track so that every pin centre is on a track.
+# Off the track, the router reached each pin with a met4 jog beside the
+# macro's own shapes, which gave spacing faults and shorts at nearly every pin.
+set met3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+lassign [$met3_tracks getGridPatternY 0] track_origin track_count track_step
+
 foreach {inst x y orient} $placement {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
+    if {$inst in $sample_banks} {
+        set pin_box [[$inst findITerm {addr0[0]}] getBBox]
+        set offset  [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step}]
+        if {$offset > $track_step / 2} { set offset [expr {$offset - $track_step}] }
+        $inst setLocation [dbu $x] [expr {[dbu $y] - $offset}]
+    }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macro: %-44s %-6s %8.2f %8.2f %8.2f %8.2f" [$inst getName] $orient \

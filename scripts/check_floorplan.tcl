@@ -100,6 +100,9 @@ result [expr {[tcl::mathfunc::min {*}$margins] >= 10.0 && [tcl::mathfunc::max {*
 # ------------------------------------------------------------------------------
 result [expr {[llength $macros] == 8}] "macros: [llength $macros] placed"
 
+set met3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+lassign [$met3_tracks getGridPatternY 0] track_origin track_count track_step
+
 foreach inst $macros {
     set box    [$inst getBBox]
     set name   [$inst getName]
@@ -110,6 +113,19 @@ foreach inst $macros {
     set top [um [$box yMax]]
     set off [expr {fmod($top, 6.9)}]
     result [expr {abs($off - 0.8) <= 0.3}] [format "macros: %s top edge %.2f um, %.2f above the 6.9 um grid" $name $top $off]
+
+    # A quarter-turned bank has the met4 pins of its east and west edges
+    # across the met3 tracks, and every such pin centre must lie on one.
+    if {[$inst getOrient] in {R90 MYR90 R270 MXR90}} {
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box dx] <= [$pin_box dy]} continue
+            if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step != 0} { incr off_track }
+        }
+        result [expr {$off_track == 0}] "macros: $name $off_track signal pins off the met3 tracks"
+    }
 }
 
 # Rows beside a macro that are too short for a tap must be gone.

@@ -1,0 +1,290 @@
+# ==============================================================================
+# post_route.tcl  Repair on extracted parasitics and incremental reroute
+# ==============================================================================
+
+source flow/setup.tcl
+
+set post_dir $build_dir/post
+file mkdir $post_dir
+
+# ------------------------------------------------------------------------------
+# Routed database and extracted parasitics
+# ------------------------------------------------------------------------------
+# The routed database is extracted once, and both corners read that SPEF
+# ahead of the constraints, so that the port budgets count from the clock
+# arrival on real wires.
+read_libraries
+read_db $build_dir/droute/droute.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $post_dir/routed.spef
+read_spef $post_dir/routed.spef
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set max_transition 1.2
+
+proc report_state {label} {
+    foreach scene {slow fast} {
+        set paths [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 \
+                       -group_path_count 100000 -endpoint_path_count 1]
+        set worst 0.0
+        foreach path $paths { set worst [expr {min($worst, 1e9 * [$path slack])}] }
+        puts [format "post_route: %-6s hold %-4s worst %7.3f ns, %5d endpoints below zero" \
+                  $label $scene $worst [llength $paths]]
+    }
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+        set worst [expr {min($worst, 1e9 * [$path slack])}]
+    }
+    puts [format "post_route: %-6s setup slow worst %7.3f ns" $label $worst]
+    puts [format "post_route: %-6s max transition over %.1f ns: %d pins" \
+              $label $::max_transition [sta::max_slew_violation_count]]
+}
+
+# ------------------------------------------------------------------------------
+# Frozen cells and nets
+# ------------------------------------------------------------------------------
+# Clock nets and the tree cells on them are dont_touch. A
+# dont_touch instance refuses a buffer on any of its inputs (ODB-0370,
+# RSZ-3006), which slew repair needs at the SRAM address pins and hold repair
+# at the flops' data pins and the clock gates' enables. Macros are therefore
+# held by their fixed placement, and flops and clock gates to their size by
+# making every sequential master dont_use.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+
+set sequential {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential]} { dict set sequential [$master getName] 1 }
+}
+
+set clock_cells 0
+foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        incr clock_cells
+    }
+}
+set_dont_use [dict keys $sequential]
+puts "post_route: [dict size $clock_nets] clock nets and $clock_cells tree cells dont_touch,\
+      [dict size $sequential] sequential masters dont_use"
+
+report_state before
+
+# ------------------------------------------------------------------------------
+# Starting placement
+# ------------------------------------------------------------------------------
+proc is_physical {master} {
+    regexp {__(fill|tapvpwrvgnd|decap)} [$master getName]
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_physical $master]} continue
+    dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# A routed wire refers to the pins it was laid on. Repair moves pins between
+# nets (buffering, pin swaps), and a wire whose pins changed reads back with
+# diagonal pieces (DRT-1010), so the pins of every routed net are kept.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set start_pins [$net getName] [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The capacities are those of the base's global route, which the incremental
+# route of the touched nets must respect.
+remove_fillers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -start_incremental
+
+# Nets that the repair creates or changes are estimated from placement, and
+# the others keep their extracted parasitics. Without an estimate the new
+# buffers were sized for bare pins, and their routed nets reached 11.8 ns.
+est::set_parasitics_src placement
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+report_state repair
+
+# ------------------------------------------------------------------------------
+# Legalize changed cells only
+# ------------------------------------------------------------------------------
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [$inst getMaster]
+    if {[is_physical $master]} continue
+    if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [$master getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set changed_names {}
+foreach inst $changed { dict set changed_names [$inst getName] 1 }
+puts "post_route: [llength $changed] cells added or resized"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[catch {detailed_placement -max_displacement {50 20}}]} {
+    # Where a resized cell finds no room among locked neighbours, the logic
+    # cells near every changed cell are freed to move locally too. Flops,
+    # clock gates and tree cells stay locked.
+    set dbu  [$block getDefUnits]
+    set bin  [expr {10 * $dbu}]
+    set near {}
+    foreach inst $changed {
+        lassign [$inst getLocation] x y
+        dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
+    }
+    set freed 0
+    foreach inst $locked {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $bin}]
+        set row    [expr {$y / $bin}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                    break
+                }
+            }
+            if {[$inst getPlacementStatus] eq "PLACED"} break
+        }
+    }
+    puts "post_route: $freed neighbouring cells freed for legalization"
+    detailed_placement -max_displacement {50 20}
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+# Every net on a changed or moved cell loses its wire, so that the router lays
+# it anew on the new pins, and so does every net on a cell that abuts one of
+# them, whose pin access the new neighbour can take away (DRT-1231 otherwise).
+# Supply and clock nets keep their wires.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [dict exists $changed_names $name]} continue
+    lassign [dict get $start_cells $name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} { lappend moved $inst }
+}
+puts "post_route: [llength $moved] unchanged cells moved by legalization"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set rerouted [concat $changed $moved]
+foreach inst [concat $changed $moved] {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry left right neighbour
+        if {$right >= [$box xMin] - $site_width && $left <= [$box xMax] + $site_width} {
+            lappend rerouted $neighbour
+        }
+    }
+}
+
+proc destroy_wires {insts} {
+    global clock_nets
+    set destroyed 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+puts "post_route: [destroy_wires [lsort -unique $rerouted]] nets rerouted"
+
+set changed_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+    odb::dbWire_destroy $wire
+    incr changed_nets
+}
+puts "post_route: $changed_nets more nets rerouted, whose pins changed"
+
+global_route -end_incremental -allow_congestion
+
+# A pin that still has no access point stops the router. Its cell's nets are
+# then rerouted as well and the route starts again.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+proc route_detailed {} {
+    global block post_dir end_iteration
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $end_iteration -output_drc $post_dir/drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        puts "post_route: detailed route stopped: $message"
+        if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} { error $message }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error $message }
+        puts "post_route: no access point on $name, its nets rerouted: [destroy_wires [list $inst]]"
+    }
+    error "post_route: detailed route failed after four attempts"
+}
+route_detailed
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# Rerouted long nets can break the ratio again, so repair and route repeat.
+set antenna_rounds [expr {[info exists ::env(POST_ANTENNA_ROUNDS)] ? $::env(POST_ANTENNA_ROUNDS) : 3}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $post_dir/antennas_$round.rpt]} break
+    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} break
+    route_detailed
+}
+check_antennas -report_file $post_dir/antennas.rpt
+
+write_stage post
+report_state after
