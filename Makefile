@@ -119,8 +119,8 @@ droute: groute
 # Repair of slew, load and timing on extracted parasitics, with an
 # incremental route of the nets it touches and antenna rounds.
 post: droute
-	$(call stage,post,flow/post_route.tcl $(SETUP),droute,\
-	    $(OPENROAD_RUN) flow/post_route.tcl)
+	$(call stage,post,flow/extract.tcl flow/post_route.tcl $(SETUP),droute,\
+	    $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/post_route.tcl)
 
 final: post
 	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post,\

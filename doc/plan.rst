@@ -560,10 +560,10 @@ placed, in die coordinates, with macro extents without their halos.
    ==================== ==================== ========================= ==========================================================
    Region               x (um)               y (um)                    Contents
    ==================== ==================== ========================= ==========================================================
-   West column          10.1 to 426.7        14.6 to 697.7 and         Sample banks 0 (south) and 1 (north), turned a quarter so
-                                             815.0 to 1,498.1          that port 0 faces east
+   West column          10.1 to 426.7        14.4 to 697.5 and         Sample banks 0 (south) and 1 (north), turned a quarter so
+                                             814.8 to 1,497.9          that port 0 faces east
 
-   West gap             10.1 to 426.7        697.7 to 815.0            ``smp_*`` pins and the sample intake
+   West gap             10.1 to 426.7        697.5 to 814.8            ``smp_*`` pins and the sample intake
 
    North row            506.9 to 2,082.8     1,017.1 to 1,463.6        Spectrum banks 0 and 1 and soft bank Q, port 0 toward the
                                                                        spine
@@ -581,6 +581,14 @@ placed, in die coordinates, with macro extents without their halos.
 
    South read channel   446.7 to 2,101.7     10.9 to 31.8              Capture flops of the port-1 read data of the south row
    ==================== ==================== ========================= ==========================================================
+
+The quarter turn lays the sample banks' met4 pins on their east and west edges
+across the met3 tracks. The pins stand 0.68 um apart in steps of the met3 track
+pitch, so each bank is moved down by less than half a track (0.17 um for bank 0
+and 0.21 um for bank 1) to put every pin centre on a track. Off the track, the
+router reached each pin with a short met4 jog beside the macro's own shapes, and
+all 206 markers of the detailed route of run r08, its m4.1 and m4.2 DRC markers
+and its four LVS shorts stood at those pins.
 
 Read channels
 -------------
@@ -767,11 +775,15 @@ levels, the last of which are the leaves. The leaves are clustered by load and
 each level above them by count. Branch buffers are drawn toward their drivers so
 that the wire is shared among the levels.
 
-A ``clkbuf_16`` with 130 fF of load (about 28 flops with their wire) takes 0.42 ns
-at ss and gives a 0.23 ns transition, which holds the register clock pins to
-150 ps at tt. Every net that ends on a clock pin is built to that load, the nets of
-the gates and the SRAMs included. Table 17 derives the insertion delay at ss from
-that stage delay.
+The sign-off holds the register clock pins to 150 ps at tt, and on the routed
+tree the transition at tt is about 0.64 of that at ss. A leaf is therefore built
+to 0.18 ns at ss, a ``clkbuf_16`` with at most 100 fF of load (about 20 flops with
+their wire) whose sinks lie within a box of 150 um half perimeter. The first
+designed tree built leaves to 130 fF and 0.23 ns at ss without a bound on their
+spread, and with the routed parasitics of run r09 682 of its 6,179 register
+clock pins were over 150 ps at tt, up to 837 ps on a leaf whose sinks spread over
+470 um. A stage of the upper levels takes about 0.42 ns at ss. Table 17 derives
+the insertion delay at ss from those stage delays.
 
 .. table:: Table 17. Insertion delay budget at ss
 
@@ -786,9 +798,9 @@ that stage delay.
 
    Levels 1 to 3                Branch nets                               1.26
 
-   Leaf                         130 fF                                    0.42
+   Leaf                         100 fF within 150 um                      0.38
 
-   Total                                                                  3.08
+   Total                                                                  3.04
    ============================ ========================================= ==========
 
 The total leaves about one stage under the 3.5 ns limit. The groups whose sinks
@@ -797,7 +809,7 @@ beyond 130 fF, and those stages take 0.5 to 0.6 ns. The earlier groups are
 balanced to the latest sink by buffer size. Working down from the roots one level
 at a time, each buffer takes the smallest of ``clkbuf_16``, ``clkbuf_8``,
 ``clkbuf_4`` and ``clkbuf_2`` that keeps its sinks no later than the latest sink
-of the block. Leaf nets are held to 0.25 ns of transition at ss and branch nets
+of the block. Leaf nets are held to 0.18 ns of transition at ss and branch nets
 to 0.6 ns. No delay chains are used.
 
 Table 18 gives the tree of each group as the stage built it on the repaired

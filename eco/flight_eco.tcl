@@ -108,9 +108,9 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# A routed wire refers to the pins it was laid on. Repair moves pins between
-# nets, and a wire whose pins changed reads back with diagonal pieces
-# (DRT-1010), so the pins of every routed net are kept.
+# A pin swap moves nets between the pins of a cell that keeps its master and
+# place, so the pins of every routed net are kept, and a net whose pins
+# changed loses its wire as well.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {

@@ -10,16 +10,15 @@ file mkdir $post_dir
 # ------------------------------------------------------------------------------
 # Routed database and extracted parasitics
 # ------------------------------------------------------------------------------
-# The routed database is extracted once, and both corners read that SPEF
-# ahead of the constraints, so that the port budgets count from the clock
-# arrival on real wires.
+# The parasitics come from flow/extract.tcl in a session of its own, because
+# extraction reorders the routed wires and the router then reads the patches
+# back as diagonal pieces (DRT-1010). Both corners read that SPEF ahead of
+# the constraints, so that the port budgets count from the clock arrival on
+# real wires.
 read_libraries
 read_db $build_dir/droute/droute.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $post_dir/routed.spef
 read_spef $post_dir/routed.spef
 
 set ::clock_tree_built 1
@@ -96,9 +95,9 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# A routed wire refers to the pins it was laid on. Repair moves pins between
-# nets (buffering, pin swaps), and a wire whose pins changed reads back with
-# diagonal pieces (DRT-1010), so the pins of every routed net are kept.
+# A pin swap moves nets between the pins of a cell that keeps its master and
+# place, so the pins of every routed net are kept, and a net whose pins
+# changed loses its wire as well.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -133,6 +132,7 @@ repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 report_state repair
+report_check_types -max_slew -max_capacitance -violators > $post_dir/rules_repair.txt
 
 # ------------------------------------------------------------------------------
 # Legalize changed cells only
