@@ -813,44 +813,44 @@ of the block. Leaf nets are held to 0.18 ns of transition at ss and branch nets
 to 0.6 ns. No delay chains are used.
 
 Table 18 gives the tree of each group as the stage built it on the repaired
-placement of run r04. The buffers include the group's feed
-buffer, and for the free group the buffer in the gate's place.
+placement of run r10. The buffers include the group's feed buffer, and for the
+free group the buffer in the gate's place.
 
-.. table:: Table 18. Tree levels by group
+.. table:: Table 18. Tree levels by group, run r10
 
    ============== ======= ======== ======== ======== ====== =========
    Group          Sinks   Level 1  Level 2  Level 3  Leaves Buffers
    ============== ======= ======== ======== ======== ====== =========
-   intake         50      1        2        5        11     20
+   intake         50      1        3        7        17     29
 
-   soft           156     1        2        6        14     24
+   soft           156     1        3        11       36     52
 
-   lanes          1,963   1        4        20       89     115
+   lanes          1,963   1        5        27       141    175
 
-   fft            1,285   1        4        17       73     96
+   fft            1,285   1        5        30       161    198
 
-   peak           1,038   1        3        12       40     57
+   peak           1,038   1        4        17       70     93
 
-   phase          161     1        2        4        8      16
+   phase          161     1        2        6        13     23
 
-   output         1,091   1        3        11       35     51
+   output         1,091   1        4        16       64     86
 
    free           391     1        3        12       39     57
 
-   ``clk_reg``    58      1        3        none     8      14
+   ``clk_reg``    58      1        3        none     11     17
    ============== ======= ======== ======== ======== ====== =========
 
 The sinks include the SRAM clock pins of each group. The ``clk_reg`` tree has its
-own pin buffer and a feed buffer at the spine centre, which its 14 buffers
+own pin buffer and a feed buffer at the spine centre, which its 17 buffers
 include, and two levels below the feed. The ``clk_core`` pin buffer is the one
-buffer not counted in the table, which makes 451 clock buffers in all.
+buffer not counted in the table, which makes 731 clock buffers in all. The
+intake and soft groups spread thinly over the spine and the east gap, so the
+150 um bound rather than the load cuts most of their leaves.
 
-With placement parasitics on the placement of run r08, the ``clk_core`` sinks
-arrive at ss between 3.11 and 3.52 ns, a skew of 0.40 ns, and at ff between
-1.21 and 1.38 ns. The ``clk_reg`` sinks arrive at ss between 2.24 and 2.39 ns.
-The worst sink transition at ss is 0.41 ns, at a soft bank's clock pin. The
-insertion delay at ss is 15 ps over its limit, and the latest sinks are in the
-peak search.
+With placement parasitics in run r10, the ``clk_core`` sinks arrive at ss
+between 3.10 and 3.44 ns, a skew of 0.34 ns, and at ff between 1.20 and
+1.35 ns. The ``clk_reg`` sinks arrive at ss between 2.35 and 2.48 ns. The worst
+sink transition at ss is 0.25 ns, at a spectrum bank's clock pin.
 
 Scan
 ====

@@ -166,6 +166,9 @@ foreach inst $changed { dict set changed_names [$inst getName] 1 }
 puts "flight_eco: [llength $changed] cells added or resized"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Repeaters that repair drops on a long wire can land over a macro or in a
+# blocked gap, and are moved toward the spine first.
+clear_blockages
 if {[catch {detailed_placement -max_displacement {50 20}}]} {
     # Where a resized cell finds no room among locked neighbours, the logic
     # cells near every changed cell are freed to move locally too. Flops,
@@ -195,6 +198,7 @@ if {[catch {detailed_placement -max_displacement {50 20}}]} {
         }
     }
     puts "flight_eco: $freed neighbouring cells freed for legalization"
+    clear_blockages
     detailed_placement -max_displacement {50 20}
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
