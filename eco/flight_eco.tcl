@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
 }
 
 set clock_cells 0
+set tree_cells  {}
 foreach name [dict keys $clock_nets] {
     set net [$block findNet $name]
     $net setDoNotTouch 1
@@ -85,6 +86,7 @@ foreach name [dict keys $clock_nets] {
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
+        lappend tree_cells $inst
         incr clock_cells
     }
 }
@@ -292,6 +294,10 @@ route_detailed
 # Antennas
 # ------------------------------------------------------------------------------
 # Rerouted long nets can break the ratio again, so repair and route repeat.
+# A diode on a clock net changes no timing that the repair above judged, so
+# the tree is released for it (ODB-0373 otherwise).
+foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![check_antennas -report_file $eco_dir/antennas_$round.rpt]} break

@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 }
 
 set clock_cells 0
+set tree_cells  {}
 foreach name [dict keys $clock_nets] {
     set net [$block findNet $name]
     $net setDoNotTouch 1
@@ -72,6 +73,7 @@ foreach name [dict keys $clock_nets] {
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
+        lappend tree_cells $inst
         incr clock_cells
     }
 }
@@ -261,11 +263,11 @@ global_route -end_incremental -allow_congestion
 # A pin that still has no access point stops the router. Its cell's nets are
 # then rerouted as well and the route starts again.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-proc route_detailed {} {
-    global block post_dir end_iteration
+proc route_detailed {iterations} {
+    global block post_dir
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter $end_iteration -output_drc $post_dir/drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $post_dir/drc.rpt -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} return
         puts "post_route: detailed route stopped: $message"
@@ -276,17 +278,26 @@ proc route_detailed {} {
     }
     error "post_route: detailed route failed after four attempts"
 }
-route_detailed
+route_detailed $end_iteration
 
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 # Rerouted long nets can break the ratio again, so repair and route repeat.
+# A diode on a clock net changes no timing that the repair above judged, so
+# the tree is released for it (ODB-0373 otherwise).
+foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 set antenna_rounds [expr {[info exists ::env(POST_ANTENNA_ROUNDS)] ? $::env(POST_ANTENNA_ROUNDS) : 3}]
+
+# A round routes little more than the new diodes, so its iteration cap is
+# lower. Markers that the first route could not clear would otherwise take
+# the full 64 iterations again in every round.
+set antenna_end_iteration 20
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![check_antennas -report_file $post_dir/antennas_$round.rpt]} break
     if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} break
-    route_detailed
+    route_detailed $antenna_end_iteration
 }
 check_antennas -report_file $post_dir/antennas.rpt
 
