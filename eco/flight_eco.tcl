@@ -77,7 +77,6 @@ foreach inst [$block getInsts] {
 }
 
 set clock_cells 0
-set tree_cells  {}
 foreach name [dict keys $clock_nets] {
     set net [$block findNet $name]
     $net setDoNotTouch 1
@@ -86,7 +85,6 @@ foreach name [dict keys $clock_nets] {
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
-        lappend tree_cells $inst
         incr clock_cells
     }
 }
@@ -293,17 +291,9 @@ route_detailed
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-# Rerouted long nets can break the ratio again, so repair and route repeat.
-# A diode on a clock net changes no timing that the repair above judged, so
-# the tree is released for it (ODB-0373 otherwise).
-foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
-foreach inst $tree_cells { $inst setDoNotTouch 0 }
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $eco_dir/antennas_$round.rpt]} break
-    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1]} break
-    route_detailed
-}
+# After detailed routing, repair_antennas gave guides that the router refused
+# (DRT-0352, "Input route guides are congested", in the base's post-route
+# stage), so the ECO only reports the nets that break the rule.
 check_antennas -report_file $eco_dir/antennas.rpt
 
 # ------------------------------------------------------------------------------
