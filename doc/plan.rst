@@ -560,10 +560,10 @@ placed, in die coordinates, with macro extents without their halos.
    ==================== ==================== ========================= ==========================================================
    Region               x (um)               y (um)                    Contents
    ==================== ==================== ========================= ==========================================================
-   West column          10.1 to 426.7        14.4 to 697.5 and         Sample banks 0 (south) and 1 (north), turned a quarter so
+   West column          10.9 to 427.5        14.4 to 697.5 and         Sample banks 0 (south) and 1 (north), turned a quarter so
                                              814.8 to 1,497.9          that port 0 faces east
 
-   West gap             10.1 to 426.7        697.5 to 814.8            ``smp_*`` pins and the sample intake
+   West gap             10.1 to 427.5        697.5 to 814.8            ``smp_*`` pins and the sample intake
 
    North row            506.9 to 2,082.8     1,017.1 to 1,463.6        Spectrum banks 0 and 1 and soft bank Q, port 0 toward the
                                                                        spine
@@ -583,12 +583,18 @@ placed, in die coordinates, with macro extents without their halos.
    ==================== ==================== ========================= ==========================================================
 
 The quarter turn lays the sample banks' met4 pins on their east and west edges
-across the met3 tracks. The pins stand 0.68 um apart in steps of the met3 track
-pitch, so each bank is moved down by less than half a track (0.17 um for bank 0
-and 0.21 um for bank 1) to put every pin centre on a track. Off the track, the
-router reached each pin with a short met4 jog beside the macro's own shapes, and
-all 206 markers of the detailed route of run r08, its m4.1 and m4.2 DRC markers
-and its four LVS shorts stood at those pins.
+across the met3 tracks. The pins stand in whole steps of the met3 track pitch
+(0.68 um), so each bank is moved down by less than half a track (0.17 um for
+bank 0 and 0.21 um for bank 1) to put every pin centre on a track. That alone
+left 175 of the 206 router markers of run r08 (run r10). The router reaches
+each pin on the met4 track that crosses it and runs along the bank's edge from
+there, and the macro's met4 obstructions, some of them wide enough for the
+0.4 um spacing, stop 0.62 um inside the edge beside every pin. The banks
+therefore stand 0.80 um east of the core edge, which puts a met4 track 0.12 um
+inside the outer end of every east pin and 0.50 um from those obstructions. On
+the routed database of run r10, moving the banks by that much and routing
+their nets again left 25 markers, all at east pins. No full run has used that
+position yet.
 
 Read channels
 -------------

@@ -147,10 +147,17 @@ set placement [list \
 # After the quarter turn, the sample banks' met4 pins lie across the met3
 # tracks, 0.68 um apart, and off them by a fixed fraction. Each sample bank
 # moves down by at most half a track so that every pin centre is on a track.
-# Off the track, the router reached each pin with a met4 jog beside the
-# macro's own shapes, which gave spacing faults and shorts at nearly every pin.
+#
+# The router reaches such a pin on the met4 track that crosses it, and runs
+# along the bank's edge from there. The macro's met4 obstructions stop 0.62 um
+# inside the edge, beside every pin, and many are wide enough for the 0.4 um
+# spacing. The banks therefore stand 0.80 um east of the core edge, which puts
+# a met4 track 0.12 um inside the outer end of every east pin and 0.50 um from
+# those obstructions. On the routed database of run r10 the move took the
+# router's markers at those pins from 175 to 25.
 set met3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
 lassign [$met3_tracks getGridPatternY 0] track_origin track_count track_step
+set sample_shift 0.80
 
 foreach {inst x y orient} $placement {
     $inst setOrient $orient
@@ -159,7 +166,7 @@ foreach {inst x y orient} $placement {
         set pin_box [[$inst findITerm {addr0[0]}] getBBox]
         set offset  [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step}]
         if {$offset > $track_step / 2} { set offset [expr {$offset - $track_step}] }
-        $inst setLocation [dbu $x] [expr {[dbu $y] - $offset}]
+        $inst setLocation [dbu [expr {$x + $sample_shift}]] [expr {[dbu $y] - $offset}]
     }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
