@@ -8,51 +8,51 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r08](runs/r08_final.png)
+![Final layout, run r10](runs/r10_final.png)
 
-The design is **not signed off**. Run r08 took the full-size design from a
-clean checkout of commit 210f8e3 through the redesigned floorplan, the
-designed clock tree, global and detailed routing, fill and GDS, and ran the
-sign-off command on its final database. The global route has no overflow,
-setup misses by 0.383 ns on two west-edge input paths and hold passes at ff
-and ss. The detailed route keeps 206 markers, all at the pins of the turned
-sample banks, and the clock-tree stage named each buffer and its net alike,
-which left 423 clock nets without extracted parasitics and stopped the
-sign-off's netlist checks; that naming is mended in flow/cts.tcl since, and
-has not yet been run to sign-off. `make signoff` stopped at the final stage on
-the same fault, so the flight revision and the hand-off views were not built
-in that run. Every miss stands in signoff/pending with its figure.
+The design is **not signed off**. Run r10 took the full-size design from a
+clean checkout through the floorplan, the designed clock tree with leaves cut
+by load and spread, global and detailed routing, a post-route repair stage,
+fill and GDS, and ran the sign-off command and the own checks on it (the last
+of three restarts of the post-route stage was at commit 1f63fee). The global
+route has no overflow and hold passes at ff and ss, but setup misses by
+3.93 ns on sample-bank read paths, because the post-route repair's buffers on
+the SRAM outputs were legalized far from their pins. The router keeps 175
+markers at the turned sample banks' pins, 144 register clock pins are over
+150 ps at tt, and 96 diodes on clock nets have no supply connection. The
+flight revision and the hand-off views were not built in that run. Every miss
+stands in signoff/pending with its figure and cause, and runs/ has the
+records. The floorplan after r10 stands the sample banks 0.80 um east of the
+core edge; no full run has used it yet.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Figures of r08 come
-from the clean build of commit 210f8e3 and the sign-off command on it;
-figures of r04 from the flow of commit 290b5a8.
+Each figure names the run that gave it (runs/runs.rst). Figures of r10 come
+from the clean build of commit 1f63fee and the sign-off command on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles | r08 bench workload |
-| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2); 88,168 placed with scan, tree, diodes and repair (570,929 um2) | r01, r08 |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -0.383 ns, 2 of 14,521 endpoints (smp_valid into the sample intake) | r08 |
-| Shift mode, setup at ss | no negative slack | +1.446 ns | r08 |
-| Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.050 ns at ff, +0.350 ns at ss | r08 |
-| Max transition, core nets | 1.2 ns | 305 pins over at ss, worst 3.94 ns; 32 over their load | r08 |
-| Clock pins at tt (sign-off clocks check) | 150 ps | 112 ps worst, on parasitics that miss 423 clock nets (not counted) | r08 |
-| Clock skew at ss | 0.7 ns | 0.40 ns (clock-tree stage, placement parasitics) | r08 |
-| Insertion delay at ss | 3.5 ns | 3.515 ns (clock-tree stage, placement parasitics) | r08 |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.41 ns worst at the sinks (clock-tree stage) | r08 |
-| Hold buffers | under 8% of cell area | 0.23% | r04 (not run on r08) |
-| Flight ECO workload (finding R3) | within 3% of instances | 904 of 2,545 | r04 (not run on r08) |
-| Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not run on r08) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.31% | r04 (not run on r08) |
-| Global-route overflow | none | 0 | r08 |
-| Routing | no violation | 206 router markers, 33 DRC markers, 4 LVS shorts, 115 antenna nets, all at the sample banks' pins | r08 |
-| Region density, final database | about 55% | spine 60.3%, east gap 60.2%, read channels 8.4 to 8.9% | r08 |
-| Gap route budget | nets x 1.5 within free tracks | every gap within, north middle gap 135 of 238 tracks | r08 placement |
-| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r08 |
-| Four-state reset | no control output unknown | pass | r08 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | r08 sign-off |
-| Mutants | 85% all, 70% control | 29 of 30, 16 of 20 | r08 sign-off |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles | r10 bench workload |
+| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2); 89,267 placed with scan, tree, diodes and repair (577,426 um2) | r01, r10 |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -3.934 ns, 13 of 14,435 endpoints (sample-bank dout0 into read_data) | r10 |
+| Shift mode, setup at ss | no negative slack | +1.297 ns | r10 |
+| Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.065 ns at ff, +0.296 ns at ss | r10 |
+| Max transition, core nets | 1.2 ns | 215 pins over at ss, worst 4.97 ns; 41 over their load | r10 |
+| Clock pins at tt (sign-off clocks check) | 150 ps | 144 of 6,179 over, worst 385 ps | r10 |
+| Clock skew at ss | 0.7 ns | 0.612 ns (final database) | r10 |
+| Insertion delay at ss | 3.5 ns | 3.657 ns (final database); 3.441 ns after the tree | r10 |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.454 ns worst at the sinks | r10 |
+| Hold buffers | under 8% of cell area | 0.15% (84 buffers) | r10 |
+| Flight ECO workload (finding R3) | within 3% of instances | 421 of 2,678 | r10 |
+| Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted on r10) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% | r09 (not run on r10) |
+| Global-route overflow | none | 0 | r10 |
+| Routing | no violation | 175 router markers, 12 DRC markers, 2 LVS shorts at the sample banks' pins; 159 antenna nets | r10 |
+| Region density after placement | about 55% | spine 57.2%, east gap 58.4% | r10 |
+| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r10 |
+| Scan shift through every chain | every chain flushed | pass | r10 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | r10 sign-off |
+| Mutants | 85% all, 70% control | 29 of 30, 16 of 20 | r10 sign-off |
 
 ## RTL freeze
 
@@ -82,7 +82,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/make_cases.py` | writes tests/cases/*.mem from the model (`--check` compares) |
 | `signoff run signoff/capoeira_cr.toml --only lock,design,bench` | testbench, 12 runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement |
-| `make final` | repair, clock tree, global and detailed route, fill, extraction and GDS in build/final/ |
+| `make final` | repair, clock tree, global and detailed route, post-route repair on extracted parasitics, fill, extraction and GDS in build/final/ |
 | `make signoff` | the final stage, `signoff run --record` in both modes, the own checks and a summary in build/checks/, then the flight ECO, its sign-off and checks in build/checks_flight/ and the hand-off views |
 | `make route-budget` | nets across each gap of the macro rows against its free tracks, on `CHECK_DB` |
 | `make eco`, `make eco-changes`, `make handoff-views` | the flight revision, its change count against 3% of instances, the hand-off views of both revisions |
@@ -119,24 +119,26 @@ Liberty at ss, tt and ff, netlists with and without supply pins, SPEF for each
 corner and the SDC of each mode in build/views/base/ and build/views/flight/.
 The views are built, never committed. The ECO was tried on the r04 database
 only (1,529 changes against an allowance of 2,545); neither it nor the views
-ran on r08.
+ran on r08, r09 or r10.
 
 ## Open items
 
 Open items stand in signoff/pending. Known weaknesses:
 
-- The clock-tree stage gave each buffer and its output net the same name, so
-  the SPEF, Yosys and Verilator could not read the r08 netlist fully. The
-  nets now take an `_out` suffix; the fix ran through the clock tree and the
-  global route, not yet to sign-off.
-- The turned sample banks carry met4 data pins on their east edge and tie-off
-  inputs of the unused port 1 on the west core edge. Every router, DRC, LVS
-  and antenna fault of r08 lies there.
-- There is no repair on extracted parasitics after detailed routing yet; the
-  305 slew pins and the last setup miss wait for it.
-- The spine and the east gap reach about 60%, over the planned 55%, because
-  the read channels and the row gaps now hold no logic.
-- The insertion delay at ss is 15 ps over 3.5 ns with placement parasitics.
+- The post-route stage moves new cells out of a macro halo only north or
+  south, which carried the SRAM output buffers of the sample banks into the
+  west gap (r10 setup and load misses).
+- Leaf buffers of the read-channel capture flops stand outside the blocked
+  channels, across the macro rows (r10 clock-pin slopes and insertion delay).
+- The turned sample banks' east pins are reached on a met4 track beside the
+  macro's obstructions. The banks now stand 0.80 um east of the core edge,
+  which a trial on the r10 database supports; no full run has used it yet.
+- Antenna repair after detailed routing stopped the router (DRT-0352) and is
+  left out of the post-route stage and the flight ECO, which therefore report
+  antenna nets without repairing them.
+- 96 diodes on clock nets have no supply connection (cause not traced).
+- The spine and the east gap reach 57 to 58% after placement, over the
+  planned 55%, because the read channels and the row gaps hold no logic.
 - The rtl check's differing registers come from constant stage registers that
   synthesis removes. Removing them in the RTL made a fresh synthesis rename
   the FFT bank registers, so the RTL stays at the freeze for now.
