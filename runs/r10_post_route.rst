@@ -209,9 +209,9 @@ Own checks
    Scan shift             pass    every chain flushed
    ====================== ======= ===================================================
 
-The four-state and idle-power checks, the flight ECO, its sign-off and the
-hand-off views were still to run when this record was written, and are not
-counted here.
+``make signoff`` was stopped during the four-state check, so the four-state
+and idle-power checks, the flight ECO, its sign-off and the hand-off views did
+not run on r10.
 
 .. image:: r10_final.png
 
