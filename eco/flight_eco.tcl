@@ -291,9 +291,14 @@ route_detailed
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-# After detailed routing, repair_antennas gave guides that the router refused
-# (DRT-0352, "Input route guides are congested", in the base's post-route
-# stage), so the ECO only reports the nets that break the rule.
+# As in the base's post-route stage, the repair must allow congestion, or the
+# router refuses its guides (DRT-0352). The clock nets keep their wires and
+# stay frozen, so a diode on one stops the stage (ODB-0373).
+for {set round 1} {$round <= 2} {incr round} {
+    if {![check_antennas -report_file $eco_dir/antennas_$round.rpt]} break
+    repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+    route_detailed
+}
 check_antennas -report_file $eco_dir/antennas.rpt
 
 # ------------------------------------------------------------------------------

@@ -57,6 +57,7 @@ global_route -end_incremental -congestion_report_file $build_dir/groute/congesti
 # copies add, since the kit's LEFs give none. The margin leaves room for the
 # detours of the detailed route.
 repair_antennas -iterations 5 -ratio_margin 30
+global_connect
 check_antennas -report_file $build_dir/groute/antennas.rpt
 
 # ------------------------------------------------------------------------------

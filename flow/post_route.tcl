@@ -52,15 +52,19 @@ proc report_state {label} {
 # dont_touch instance refuses a buffer on any of its inputs (ODB-0370,
 # RSZ-3006), which slew repair needs at the SRAM address pins and hold repair
 # at the flops' data pins and the clock gates' enables. Macros are therefore
-# held by their fixed placement, and flops and clock gates to their size by
-# making every sequential master dont_use.
+# held by their fixed placement, and clock gates to their size by making
+# their masters dont_use. Flops may still be resized here, because the read
+# channels' capture flops drive their loads across a macro row. The flight
+# ECO holds them too.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
 
 set sequential {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential]} { dict set sequential [$master getName] 1 }
+    if {[$master isSequential] && [string match *dlclkp* [$master getName]]} {
+        dict set sequential [$master getName] 1
+    }
 }
 
 set clock_cells 0
@@ -71,13 +75,14 @@ foreach name [dict keys $clock_nets] {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+        if {[string match *diode* [$master getName]]} continue
         $inst setDoNotTouch 1
         incr clock_cells
     }
 }
 set_dont_use [dict keys $sequential]
 puts "post_route: [dict size $clock_nets] clock nets and $clock_cells tree cells dont_touch,\
-      [dict size $sequential] sequential masters dont_use"
+      [dict size $sequential] clock gate masters dont_use"
 
 report_state before
 
@@ -281,11 +286,18 @@ route_detailed $end_iteration
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-# Diodes are placed at the global route only. After detailed routing,
-# repair_antennas gave guides that the router refused (DRT-0352, "Input route
-# guides are congested"), so this stage only reports the nets that break the
-# rule.
+# repair_antennas routes the nets it changes globally on capacities that the
+# detailed wires already fill, and without -allow_congestion it marks their
+# guides congested, which the router then refuses (DRT-0352). Diodes join
+# clock nets too, so those nets are released first.
+foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
+for {set round 1} {$round <= 2} {incr round} {
+    if {![check_antennas -report_file $post_dir/antennas_$round.rpt]} break
+    repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+    route_detailed $end_iteration
+}
 check_antennas -report_file $post_dir/antennas.rpt
 
+global_connect
 write_stage post
 report_state after

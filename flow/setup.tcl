@@ -126,47 +126,86 @@ proc open_report_stage {name} {
 # Placement and repair can leave a few cells in the read channels or the
 # register gap, whose free sites are blocked, or over a macro or its halo,
 # where the legalizer finds no site within reach. The floorplan records those
-# keep-out areas with the database. Each such cell is moved towards the spine
-# until it clears them, and the legalizer takes it from there.
+# keep-out areas with the database. Each such cell is moved out by the
+# shortest of the four ways that clears them, and the legalizer takes it from
+# there. A cell on a net of a macro pin or of a fixed capture flop, and every
+# clock tree buffer, may stand in a keep-out area, since the read channels
+# are there for exactly those cells. The blockages turn soft, so that the
+# legalizer keeps such cells where they stand.
 proc clear_blockages {} {
-    set block  [ord::get_db_block]
-    set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-    set obstacles {}
-    set keepouts [odb::dbStringProperty_find $block placement_keepouts]
-    if {$keepouts ne "NULL"} { set obstacles [$keepouts getValue] }
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+
+    set keepouts {}
+    set property [odb::dbStringProperty_find $block placement_keepouts]
+    if {$property ne "NULL"} { set keepouts [$property getValue] }
+    set macros {}
     set halo [ord::microns_to_dbu 20.0]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { $blockage setSoft }
+    }
+
     set moved 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
         if {[string match *diode* [[$inst getMaster] getName]]} continue
         set box    [$inst getBBox]
-        set x      [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y      [$box yMin]
+        set width  [$box getDX]
         set height [$box getDY]
-        set start  $y
-        set core   [$block getCoreArea]
-        set y      [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+        set x      [$box xMin]
+        set y      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+        set obstacles [concat $macros $keepouts]
+        if {[box_hit $obstacles $x $y $width $height] eq ""} continue
+        if {[keepout_allowed $inst]} { set obstacles $macros }
         for {set step 0} {$step < 8} {incr step} {
-            set hit ""
-            foreach obstacle $obstacles {
-                lassign $obstacle x_low y_low x_high y_high
-                if {$x > $x_low && $x < $x_high && $y + $height > $y_low && $y < $y_high} { set hit $obstacle; break }
-            }
+            set hit [box_hit $obstacles $x $y $width $height]
             if {$hit eq ""} break
-            set y [expr {$y > $middle ? [lindex $hit 1] - $height : [lindex $hit 3]}]
+            lassign $hit x_low y_low x_high y_high
+            set best ""
+            foreach {new_x new_y} [list [expr {$x_low - $width}] $y $x_high $y $x [expr {$y_low - $height}] $x $y_high] {
+                if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
+                if {$new_y < [$core yMin] || $new_y + $height > [$core yMax]} continue
+                set cost [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {[box_hit $obstacles $new_x $new_y $width $height] ne ""} { set cost [expr {$cost + 1e9}] }
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $new_x $new_y] }
+            }
+            lassign $best cost x y
         }
-        if {$y != $start} {
-            $inst setLocation [$box xMin] $y
+        if {$x != [$box xMin] || $y != [$box yMin]} {
+            $inst setLocation $x $y
             incr moved
         }
     }
     puts "clear_blockages: $moved cells moved off blockages and macros"
+}
+
+proc box_hit {obstacles x y width height} {
+    foreach obstacle $obstacles {
+        lassign $obstacle x_low y_low x_high y_high
+        if {$x + $width > $x_low && $x < $x_high && $y + $height > $y_low && $y < $y_high} { return $obstacle }
+    }
+    return ""
+}
+
+proc keepout_allowed {inst} {
+    if {[string match clock_* [$inst getName]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            if {[[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] eq "FIRM"} { return 1 }
+        }
+    }
+    return 0
 }
 
 proc write_stage {name} {
