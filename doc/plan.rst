@@ -239,7 +239,11 @@ Liberty view.
 A full adder takes about 1.2 ns at ss, so a stage holds at most eight adder
 levels (9.6 ns) and keeps about 0.9 ns for wires and fanout. Every multiplier is
 therefore split into a compression stage and a final-adder stage, and SRAM read
-data is registered before any logic but a bank select.
+data is registered before any logic but a bank select. The register between the
+two stages holds only the bits of the two rows that can change. The bits that
+the sign corrections, or an operand bit that the caller fixes, hold constant go
+straight to the final adder, because synthesis removes a register of a constant
+and the netlist would then no longer match the RTL register for register.
 
 Ports
 -----
@@ -615,7 +619,11 @@ placement blockages cover every site of the gaps too. The register port
 therefore stands in the spine at the foot of the middle gap of the north row,
 with the ``reg_*`` pins over that gap, so that only the 80 pin nets cross the
 row. Cells that placement or repair leave in a keep-out area, over a macro or
-in its halo are moved toward the spine before each legalization.
+in its halo are moved out by the shortest way before each legalization. The
+cells of a capture flop's net or of a macro pin's net and the clock tree's
+buffers may stay in a read channel, so that a leaf buffer, a hold buffer or a
+repeater stands beside the flop or pin that it serves. From the first
+legalization on the blockages are soft, and these cells keep their sites.
 
 Gaps and route budget
 ---------------------

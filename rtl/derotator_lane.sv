@@ -169,6 +169,7 @@ module derotator_lane (
     // multipliers return it exactly and no separate delay line is needed.
     localparam logic signed [15:0] INVERSE_GAIN = 16'sd19898;
     localparam logic signed [15:0] UNIT_GAIN    = 16'sd16384;
+    localparam logic        [15:0] GAIN_FIXED   = ~(INVERSE_GAIN ^ UNIT_GAIN);
 
     logic signed [15:0] gain;
     logic signed [35:0] scaled_x;
@@ -176,14 +177,14 @@ module derotator_lane (
 
     assign gain = bypass_stage[CORDIC_STAGES] ? UNIT_GAIN : INVERSE_GAIN;
 
-    multiplier #(.A_WIDTH(20), .B_WIDTH(16)) u_gain_x (
+    multiplier #(.A_WIDTH(20), .B_WIDTH(16), .B_FIXED(GAIN_FIXED), .B_FIXED_SET(UNIT_GAIN)) u_gain_x (
         .clk     (clk),
         .a       (cordic_x[CORDIC_STAGES]),
         .b       (gain),
         .product (scaled_x)
     );
 
-    multiplier #(.A_WIDTH(20), .B_WIDTH(16)) u_gain_y (
+    multiplier #(.A_WIDTH(20), .B_WIDTH(16), .B_FIXED(GAIN_FIXED), .B_FIXED_SET(UNIT_GAIN)) u_gain_y (
         .clk     (clk),
         .a       (cordic_y[CORDIC_STAGES]),
         .b       (gain),

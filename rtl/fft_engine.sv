@@ -64,6 +64,7 @@ module fft_engine (
     logic [3:0] stage;
     logic [3:0] drain_count;
     logic [9:0] span;
+    logic [7:0] low_mask_reg;
     logic [8:0] low_mask;
     logic       last_stage;
     logic       stage_advance;
@@ -72,6 +73,10 @@ module fft_engine (
 
     assign stage_end = running && !issuing && drain_count == 4'(DRAIN_CYCLES - 1);
     assign finishing = stage_end && last_stage;
+
+    // The top bit of the mask always equals span[9] and is taken from it, so
+    // that no flop holds a copy for synthesis to merge.
+    assign low_mask = {span[9], low_mask_reg};
 
     // Stage t+1 reads what stage t writes. A write reaches its bank
     // DRAIN_CYCLES + 1 edges after the read address of its butterfly was
@@ -85,7 +90,7 @@ module fft_engine (
             stage         <= '0;
             drain_count   <= '0;
             span          <= 10'd512;
-            low_mask      <= 9'h1ff;
+            low_mask_reg  <= 8'hff;
             last_stage    <= 1'b0;
             stage_advance <= 1'b0;
             fft_done      <= 1'b0;
@@ -95,14 +100,14 @@ module fft_engine (
 
             if (!running) begin
                 if (fft_start) begin
-                    running     <= 1'b1;
-                    issuing     <= 1'b1;
-                    butterfly   <= '0;
-                    stage       <= '0;
-                    drain_count <= '0;
-                    span        <= 10'd512;
-                    low_mask    <= 9'h1ff;
-                    last_stage  <= 1'b0;
+                    running      <= 1'b1;
+                    issuing      <= 1'b1;
+                    butterfly    <= '0;
+                    stage        <= '0;
+                    drain_count  <= '0;
+                    span         <= 10'd512;
+                    low_mask_reg <= 8'hff;
+                    last_stage   <= 1'b0;
                 end
             end else if (issuing) begin
                 butterfly <= butterfly + 9'd1;
@@ -122,7 +127,7 @@ module fft_engine (
                         issuing       <= 1'b1;
                         stage         <= stage + 4'd1;
                         span          <= span >> 1;
-                        low_mask      <= low_mask >> 1;
+                        low_mask_reg  <= low_mask[8:1];
                         last_stage    <= (stage == 4'(LAST_STAGE - 1));
                         stage_advance <= 1'b1;
                     end
@@ -165,12 +170,14 @@ module fft_engine (
     assign request_top_bank    = bank_of(request_top);
     assign request_bottom_bank = bank_of(issue_bottom);
 
-    logic [3:0]  bank_read_enable;
-    logic [7:0]  bank_read_row   [4];
-    logic [31:0] bank_read_data  [4];
-    logic [3:0]  bank_write_enable;
-    logic [7:0]  bank_write_row  [4];
-    logic [31:0] bank_write_data [4];
+    // The bank registers are packed arrays. Yosys reads an unpacked register
+    // array as a memory and may widen it, which renames its flops.
+    logic [3:0]       bank_read_enable;
+    logic [3:0][7:0]  bank_read_row;
+    logic [31:0]      bank_read_data [4];
+    logic [3:0]       bank_write_enable;
+    logic [3:0][7:0]  bank_write_row;
+    logic [3:0][31:0] bank_write_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -282,8 +289,9 @@ module fft_engine (
     logic signed [15:0] twiddle_i;
     logic signed [15:0] twiddle_q;
 
+    assign table_index = running ? read_pipe_twiddle[3] : cos_index[8:0];
+
     always_ff @(posedge clk) begin
-        table_index   <= running ? read_pipe_twiddle[3] : cos_index[8:0];
         cos_half_turn <= {cos_half_turn[0], cos_index[9]};
     end
 

@@ -5,8 +5,10 @@
 // parallel-prefix final adder, after "Arithmetic Arrays for Reconfigurable
 // Fabrics", sections 3.2.4 and 3.1.5.
 module multiplier #(
-    parameter int A_WIDTH = 16,
-    parameter int B_WIDTH = 16
+    parameter int                 A_WIDTH     = 16,
+    parameter int                 B_WIDTH     = 16,
+    parameter logic [B_WIDTH-1:0] B_FIXED     = '0,
+    parameter logic [B_WIDTH-1:0] B_FIXED_SET = '0
 ) (
     input  logic                              clk,
     input  logic signed [A_WIDTH-1:0]         a,
@@ -117,6 +119,138 @@ module multiplier #(
         return result;
     endfunction
 
+    // Replays the reduction bit by bit and returns one of the two final rows,
+    // either the mask of its bits that vary or the values of the others. The
+    // sign corrections leave some final bits constant, and so do the bits of
+    // b that the caller marks in B_FIXED, which must hold B_FIXED_SET.
+    localparam int VARIES = -1;
+
+    function automatic int sum_of(input int first, input int second, input int third);
+        if (first == VARIES || second == VARIES || third == VARIES) begin
+            return VARIES;
+        end
+        return first ^ second ^ third;
+    endfunction
+
+    function automatic int carry_of(input int first, input int second, input int third);
+        int ones;
+        int zeros;
+        ones  = int'(first == 1) + int'(second == 1) + int'(third == 1);
+        zeros = int'(first == 0) + int'(second == 0) + int'(third == 0);
+        if (ones >= 2) begin
+            return 1;
+        end
+        if (zeros >= 2) begin
+            return 0;
+        end
+        return VARIES;
+    endfunction
+
+    function automatic logic [WIDTH-1:0] final_row(input int row, input bit varies);
+        int               value   [WIDTH*MAX_HEIGHT];
+        int               next    [WIDTH*MAX_HEIGHT];
+        int               carry   [WIDTH*MAX_HEIGHT];
+        int               height  [WIDTH];
+        int               carries [WIDTH+1];
+        int               full    [WIDTH];
+        int               half    [WIDTH];
+        int               first_row;
+        int               last_row;
+        int               target;
+        int               excess;
+        int               kept;
+        int               bit_index;
+        int               b_index;
+        bit               inverted;
+        logic [WIDTH-1:0] result;
+
+        for (int index = 0; index < WIDTH; index++) begin
+            height[index] = initial_height(index);
+            first_row     = (index - B_WIDTH + 1 > 0) ? index - B_WIDTH + 1 : 0;
+            last_row      = (index < A_WIDTH - 1) ? index : A_WIDTH - 1;
+            for (int position = 0; position < MAX_HEIGHT; position++) begin
+                b_index  = index - first_row - position;
+                inverted = ((first_row + position == A_WIDTH - 1) != (b_index == B_WIDTH - 1));
+                if (position > last_row - first_row) begin
+                    value[index*MAX_HEIGHT+position] = int'(position < height[index]);
+                end else if (B_FIXED[b_index] && !B_FIXED_SET[b_index]) begin
+                    value[index*MAX_HEIGHT+position] = int'(inverted);
+                end else begin
+                    value[index*MAX_HEIGHT+position] = VARIES;
+                end
+            end
+        end
+
+        for (int level = 0; level < STAGES; level++) begin
+            target = dadda_height(STAGES - 1 - level);
+            carries[0] = 0;
+            for (int index = 0; index < WIDTH; index++) begin
+                excess = height[index] + carries[index] - target;
+                full[index] = (excess > 0) ? excess / 2 : 0;
+                half[index] = (excess > 0) ? excess % 2 : 0;
+                carries[index+1] = full[index] + half[index];
+            end
+
+            for (int index = 0; index < WIDTH; index++) begin
+                kept = height[index] - 3 * full[index] - 2 * half[index];
+                for (int position = 0; position < MAX_HEIGHT; position++) begin
+                    bit_index = index * MAX_HEIGHT + 3 * position;
+                    carry[index*MAX_HEIGHT+position] = 0;
+                    if (position < full[index]) begin
+                        next[index*MAX_HEIGHT+position] =
+                            sum_of(value[bit_index], value[bit_index+1], value[bit_index+2]);
+                        carry[index*MAX_HEIGHT+position] =
+                            carry_of(value[bit_index], value[bit_index+1], value[bit_index+2]);
+                    end else if (position < full[index] + half[index]) begin
+                        bit_index = index * MAX_HEIGHT + 3 * full[index];
+                        next[index*MAX_HEIGHT+position] = sum_of(value[bit_index], value[bit_index+1], 0);
+                        carry[index*MAX_HEIGHT+position] = carry_of(value[bit_index], value[bit_index+1], 0);
+                    end else if (position < full[index] + half[index] + kept) begin
+                        next[index*MAX_HEIGHT+position] =
+                            value[index*MAX_HEIGHT+position+2*full[index]+half[index]];
+                    end else if (position < full[index] + half[index] + kept + carries[index]) begin
+                        next[index*MAX_HEIGHT+position] =
+                            carry[(index-1)*MAX_HEIGHT+position-full[index]-half[index]-kept];
+                    end else begin
+                        next[index*MAX_HEIGHT+position] = 0;
+                    end
+                end
+                height[index] = height[index] - 2 * full[index] - half[index] + carries[index];
+            end
+
+            for (int index = 0; index < WIDTH * MAX_HEIGHT; index++) begin
+                value[index] = next[index];
+            end
+        end
+
+        for (int index = 0; index < WIDTH; index++) begin
+            if (varies) begin
+                result[index] = (value[index*MAX_HEIGHT+row] == VARIES);
+            end else begin
+                result[index] = (value[index*MAX_HEIGHT+row] == 1);
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic int lowest_set(input logic [WIDTH-1:0] mask);
+        for (int index = 0; index < WIDTH; index++) begin
+            if (mask[index]) begin
+                return index;
+            end
+        end
+        return 0;
+    endfunction
+
+    function automatic int highest_set(input logic [WIDTH-1:0] mask);
+        for (int index = WIDTH - 1; index >= 0; index--) begin
+            if (mask[index]) begin
+                return index;
+            end
+        end
+        return 0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Partial products and Dadda reduction
     // ------------------------------------------------------------------------
@@ -189,10 +323,24 @@ module multiplier #(
     // ------------------------------------------------------------------------
     // Stage 1 register: two rows
     // ------------------------------------------------------------------------
-    logic [WIDTH-1:0] sum_row;
-    logic [WIDTH-1:0] carry_row;
-    logic [WIDTH-1:0] sum_row_reg;
-    logic [WIDTH-1:0] carry_row_reg;
+    // Only the span of each row that varies is registered. The constant bits
+    // outside it go straight to the final adder, so that no register is left
+    // for synthesis to remove.
+    localparam logic [WIDTH-1:0] SUM_VARIES   = final_row(0, 1'b1);
+    localparam logic [WIDTH-1:0] SUM_FIXED    = final_row(0, 1'b0);
+    localparam logic [WIDTH-1:0] CARRY_VARIES = final_row(1, 1'b1);
+    localparam logic [WIDTH-1:0] CARRY_FIXED  = final_row(1, 1'b0);
+    localparam int               SUM_LOW      = lowest_set(SUM_VARIES);
+    localparam int               SUM_HIGH     = highest_set(SUM_VARIES);
+    localparam int               CARRY_LOW    = lowest_set(CARRY_VARIES);
+    localparam int               CARRY_HIGH   = highest_set(CARRY_VARIES);
+
+    logic [WIDTH-1:0]            sum_row;
+    logic [WIDTH-1:0]            carry_row;
+    logic [SUM_HIGH:SUM_LOW]     sum_row_reg;
+    logic [CARRY_HIGH:CARRY_LOW] carry_row_reg;
+    logic [WIDTH-1:0]            sum_operand;
+    logic [WIDTH-1:0]            carry_operand;
 
     for (genvar column = 0; column < WIDTH; column++) begin : final_rows
         assign sum_row[column]   = level[STAGES].bits[column][0];
@@ -200,8 +348,22 @@ module multiplier #(
     end
 
     always_ff @(posedge clk) begin
-        sum_row_reg   <= sum_row;
-        carry_row_reg <= carry_row;
+        sum_row_reg   <= sum_row[SUM_HIGH:SUM_LOW];
+        carry_row_reg <= carry_row[CARRY_HIGH:CARRY_LOW];
+    end
+
+    for (genvar column = 0; column < WIDTH; column++) begin : operands
+        if (column >= SUM_LOW && column <= SUM_HIGH) begin : sum_held
+            assign sum_operand[column] = sum_row_reg[column];
+        end else begin : sum_fixed
+            assign sum_operand[column] = SUM_FIXED[column];
+        end
+
+        if (column >= CARRY_LOW && column <= CARRY_HIGH) begin : carry_held
+            assign carry_operand[column] = carry_row_reg[column];
+        end else begin : carry_fixed
+            assign carry_operand[column] = CARRY_FIXED[column];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -213,8 +375,8 @@ module multiplier #(
     prefix_adder #(
         .WIDTH (WIDTH)
     ) u_final_adder (
-        .a         (sum_row_reg),
-        .b         (carry_row_reg),
+        .a         (sum_operand),
+        .b         (carry_operand),
         .carry_in  (1'b0),
         .sum       (total),
         .carry_out (unused_carry)

@@ -275,6 +275,24 @@ module twiddle_rom (
     end
 
     // ------------------------------------------------------------------------
+    // Table register
+    // ------------------------------------------------------------------------
+    // A cosine never exceeds 2^14 and a negated sine never falls below -2^14,
+    // so 15 bits of each are held.
+    logic [14:0] cosine_reg;
+    logic [14:0] minus_sine_reg;
+    logic        second_quarter_reg;
+    logic        unused_entry;
+
+    always_ff @(posedge clk) begin
+        cosine_reg         <= entry[30:16];
+        minus_sine_reg     <= entry[14:0];
+        second_quarter_reg <= index[8];
+    end
+
+    assign unused_entry = entry[31] ^ entry[15];
+
+    // ------------------------------------------------------------------------
     // Quadrant select
     // ------------------------------------------------------------------------
     logic signed [15:0] cosine;
@@ -282,8 +300,8 @@ module twiddle_rom (
     logic signed [15:0] minus_cosine;
     logic               unused_carry;
 
-    assign cosine     = entry[31:16];
-    assign minus_sine = entry[15:0];
+    assign cosine     = {1'b0, cosine_reg};
+    assign minus_sine = {minus_sine_reg[14], minus_sine_reg};
 
     prefix_adder #(.WIDTH(16)) u_negate (
         .a         (~cosine),
@@ -294,8 +312,8 @@ module twiddle_rom (
     );
 
     always_ff @(posedge clk) begin
-        twiddle_i <= index[8] ? minus_sine : cosine;
-        twiddle_q <= index[8] ? minus_cosine : minus_sine;
+        twiddle_i <= second_quarter_reg ? minus_sine : cosine;
+        twiddle_q <= second_quarter_reg ? minus_cosine : minus_sine;
     end
 
 endmodule

@@ -21,6 +21,7 @@ def table():
         angle = 2.0 * math.pi * k / POINTS
         cosine = round_half_up(SCALE * math.cos(angle))
         sine = round_half_up(SCALE * math.sin(angle))
+        assert 0 <= cosine <= SCALE and 0 <= sine <= SCALE
         rows.append((cosine, -sine))
     return rows
 
@@ -56,6 +57,24 @@ def render(rows):
         "    end",
         "",
         "    // ------------------------------------------------------------------------",
+        "    // Table register",
+        "    // ------------------------------------------------------------------------",
+        "    // A cosine never exceeds 2^14 and a negated sine never falls below -2^14,",
+        "    // so 15 bits of each are held.",
+        "    logic [14:0] cosine_reg;",
+        "    logic [14:0] minus_sine_reg;",
+        "    logic        second_quarter_reg;",
+        "    logic        unused_entry;",
+        "",
+        "    always_ff @(posedge clk) begin",
+        "        cosine_reg         <= entry[30:16];",
+        "        minus_sine_reg     <= entry[14:0];",
+        "        second_quarter_reg <= index[8];",
+        "    end",
+        "",
+        "    assign unused_entry = entry[31] ^ entry[15];",
+        "",
+        "    // ------------------------------------------------------------------------",
         "    // Quadrant select",
         "    // ------------------------------------------------------------------------",
         "    logic signed [15:0] cosine;",
@@ -63,8 +82,8 @@ def render(rows):
         "    logic signed [15:0] minus_cosine;",
         "    logic               unused_carry;",
         "",
-        "    assign cosine     = entry[31:16];",
-        "    assign minus_sine = entry[15:0];",
+        "    assign cosine     = {1'b0, cosine_reg};",
+        "    assign minus_sine = {minus_sine_reg[14], minus_sine_reg};",
         "",
         "    prefix_adder #(.WIDTH(16)) u_negate (",
         "        .a         (~cosine),",
@@ -75,8 +94,8 @@ def render(rows):
         "    );",
         "",
         "    always_ff @(posedge clk) begin",
-        "        twiddle_i <= index[8] ? minus_sine : cosine;",
-        "        twiddle_q <= index[8] ? minus_cosine : minus_sine;",
+        "        twiddle_i <= second_quarter_reg ? minus_sine : cosine;",
+        "        twiddle_q <= second_quarter_reg ? minus_cosine : minus_sine;",
         "    end",
         "",
         "endmodule",
