@@ -1,0 +1,151 @@
+=======================================================
+Run r11: keep-out moves, diode supplies and antennas
+=======================================================
+
+Run
+===
+
+``make signoff THREADS=8`` in a clean clone with an empty build folder. The
+first start stopped at placement on a Tcl error of the new keep-out procedure.
+After the fix, every stage from the floorplan on ran again with the content of
+commit ``0222950``, and synthesis, whose inputs that commit does not change,
+was kept. The database is therefore the one that a clean run of ``0222950``
+builds. It is the first full run with the sample banks 0.80 um east of the
+core edge.
+
+Changes before the run
+======================
+
+Run r10 lost its setup and its clock-pin slopes to one procedure. Before each
+legalization, cells left in a keep-out area, over a macro or in a halo were
+moved vertically toward the spine. A repeater on a sample bank's ``dout0``,
+which repair drops in the bank's east halo, was carried through the turned
+bank into the west gap, up to 170 um away. The leaf buffers and hold buffers
+of the read-channel capture flops were carried across the macro rows.
+
+.. table:: Table 1. Changes of commit 0222950
+
+   ============================== ==============================================================
+   Change                         Reason
+   ============================== ==============================================================
+   Cells leave a keep-out by the  A repeater in a sample bank's east halo now moves at most
+   shortest of four ways          20 um east, into the spine's first rows
+
+   Cells on a macro pin's net, on Leaf buffers, hold buffers and repeaters of the read channels
+   a capture flop's net and tree  stay beside the flops that they serve; the blockages turn
+   buffers may stay in a read     soft, so that the legalizer keeps them there
+   channel
+
+   ``global_connect`` after the   The diodes of the global-route repair had no supplies until
+   global-route antenna repair    the final stage, and the post-route stage made those on clock
+                                  nets dont_touch, so that stage's ``global_connect`` passed
+                                  over them (96 in r10)
+
+   ``repair_antennas              Without it, the repair's own global route marks the guides
+   -allow_congestion`` after      of the nets it changes as congested, and the router refuses
+   detailed routing, two rounds   them (DRT-0352 in r10)
+
+   Flops may be resized in the    The read-channel capture flops drive their loads across the
+   post-route stage               macro rows (31 pins over 1.2 ns in r10); the flight ECO still
+                                  holds every flop
+   ============================== ==============================================================
+
+Placement and clock tree
+========================
+
+The placement is that of r10 in its regions. ``make check-floorplan`` on the
+placed database gave the spine 57.1% and the east gap 58.4%, the other regions
+from 0.1% to 43.3%, and no cell in a halo.
+
+The tree stage built 552 leaves and 734 clock buffers, with four levels in
+every group, and sized them for a latest sink of 3.532 ns at ss on placement
+parasitics. The clock report on the tree stage's database (own script, placement
+parasitics) gave:
+
+.. code-block:: text
+
+   clock      corner     sinks   min (ns)   max (ns)  skew (ns)     result
+   clk_core   slow        6135      2.841      3.541      0.700       FAIL
+       earliest g_sample_bank[0].u_ram.read_data[10]$_DFF_P_/CLK
+       latest   u_east_output.dec_out_phase[0]$_DFFE_PN0P_/CLK
+
+In r10 the same script read 3.102 to 3.441 ns. The read-channel leaves now stay
+in the channels, where their feeding nets cross the macro rows, and the whole
+tree arrives about 0.1 ns later. The earliest sinks are small leaves of one or
+two flops (a sample bank's capture flops, the reset synchronizers), which the
+sizing cannot slow enough, because the smallest buffer that keeps the leaf
+slope still arrives early.
+
+Trial of three levels
+---------------------
+
+On the repaired placement of this run, the tree stage was run again outside
+the flow with three levels in every group instead of four (4 threads, build
+folder of its own). The latest sink came to 3.326 ns, within 3.5 ns, but the
+earliest, a reset synchronizer on a leaf of one flop, to 2.570 ns, a skew of
+0.756 ns. Adding ``clkbuf_1`` to the sizes gave 2.537 to 3.325 ns. Three levels
+meet the insertion budget, and the skew then needs single-sink leaves merged
+into their neighbours or a longer leaf wire. Neither is in this run.
+
+Global route
+============
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            236285        119074           50.39%             0 /  0 /  0
+   met2            239459        115083           48.06%             0 /  0 /  0
+   met3            255352        102429           40.11%             0 /  0 /  0
+   met4            160143         40116           25.05%             0 /  0 /  0
+   Total           891239        376702           42.27%             0 /  0 /  0
+
+There is no overflow. Setup at ss on the route parasitics was -0.55 ns before
+repair and -0.16 ns after (r10: -0.54 and -0.07 ns). The antenna repair placed
+5,913 diodes and 151 jumpers in five rounds and left 3 nets. Every diode now
+has its supply pins connected in the stored database, 124 of them on clock
+nets.
+
+Detailed route
+==============
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45011.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 7061.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 1629.       (iteration 4)
+   [INFO DRT-0199]   Number of violations = 98.         (iteration 54, then 55 to 64 skipped)
+   Viol/Layer        met4
+   Metal Spacing       81
+   Short               17
+
+The route took 2 h 51 min at 8 threads, against about an hour in r10, mostly
+in iterations that reroute whole tiles while the count stood between 36 and
+120. All 98 markers stand at the east edge of the sample banks (x 427 um),
+against 175 in r10. Standing the banks 0.80 um east, which left 25 markers in
+the trial on the r10 database, is therefore not enough on a full route: the
+router still runs met4 along the bank's edge beside the obstructions. That is
+the second attempt on these markers that has missed.
+
+Sample-bank read paths
+======================
+
+On the tree stage's database the path from a sample bank's ``dout0`` to its
+``read_data`` flop ran through seven repeaters (``wire7311`` to ``wire7317``,
+2.4 ns), because placement had put the flop beside its loads in the spine, not
+beside the pin as section 4 of the plan asks. It met setup there with 2.8 ns,
+and it is the path that post-route repair turned into the 3.93 ns miss of
+r10.
+
+A trial floorplan placed the 24 capture flops of each sample bank on the rows
+level with their ``dout0`` pins, just outside the halo, and fixed them. It was
+built with the RTL of commit ``cc10aed`` in a build folder of its own at 4
+threads, and stopped in the repair stage when the legalizer failed on 61 cells
+in the east gap and the spine (DPL-0036), none of them near the sample banks.
+The cause was not traced, so the change was not kept.
+
+Not run
+=======
+
+At the time of this record the post-route stage was running with the router's
+iterations bounded at 24 (``DROUTE_END_ITER=24``); its results, the final
+stage and the sign-off are not in this record yet.

@@ -56,15 +56,20 @@ from the clean build of commit 1f63fee and the sign-off command on it.
 
 ## RTL freeze
 
-The RTL is frozen at commit db6c8ac, the last commit that changed rtl/. No run
-since then has shown a fault that an RTL change would mend: the misses of r04
-come from the floorplan, the clock tree and the route. The sign-off rtl check's
-46 differing product bits of r04 come from constant stage registers that
-synthesis removes (see Open items). The freeze netlist has 79,520 cells and
+The RTL was frozen at commit db6c8ac. The freeze netlist has 79,520 cells and
 482,369 um2 of standard cells, and the outline rule of the plan gives a core of
 2,091.62 x 1,493.28 um (3,123,374 um2, aspect 1.4007) and a die of
 2,111.86 x 1,515.04 um (3,199,552 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
+
+One change followed, at commit cc10aed, for the sign-off rtl check's 46
+registers without a match in the netlist (runs r04 to r10). The multipliers
+now register only the bits of their final rows that can change, the twiddle
+table registers its own output, and the FFT engine's bank registers are packed
+arrays, so that a fresh synthesis keeps every register and its name. On a
+fresh synthesis of that RTL the rtl check finds no differing register, and the
+model tests, the bench, coverage and mutants pass on it. Run r11 was built from
+the freeze RTL, so its layout still shows the 46.
 
 ## Tools
 
