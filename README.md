@@ -10,20 +10,20 @@ eight OpenRAM SRAMs, at 79 MHz.
 
 ![Final layout, run r10](runs/r10_final.png)
 
-The design is **not signed off**. Run r10 took the full-size design from a
-clean checkout through the floorplan, the designed clock tree with leaves cut
-by load and spread, global and detailed routing, a post-route repair stage,
-fill and GDS, and ran the sign-off command and the own checks on it (the last
-of three restarts of the post-route stage was at commit 1f63fee). The global
-route has no overflow and hold passes at ff and ss, but setup misses by
-3.93 ns on sample-bank read paths, because the post-route repair's buffers on
-the SRAM outputs were legalized far from their pins. The router keeps 175
-markers at the turned sample banks' pins, 144 register clock pins are over
-150 ps at tt, and 96 diodes on clock nets have no supply connection. The
-flight revision and the hand-off views were not built in that run. Every miss
-stands in signoff/pending with its figure and cause, and runs/ has the
-records. The floorplan after r10 stands the sample banks 0.80 um east of the
-core edge; no full run has used it yet.
+The design is **not signed off**. The sign-off figures below come from run
+r10 (commit 1f63fee), which ended SIGNOFF FAIL: setup missed by 3.93 ns on
+sample-bank read paths, the router kept 175 markers at the turned sample
+banks' pins, 144 register clock pins were over 150 ps at tt and 96 diodes on
+clock nets had no supply connection. Commit 0222950 fixes the legalization
+that caused the setup miss and the clock-pin slopes, connects the diodes and
+repairs antennas after routing. Run r11 built that commit from a clean clone:
+its global route has no overflow, setup at ss on the extracted detailed route
+was +0.05 ns before the post-route repair and +0.31 ns after it, hold at ff
+-0.07 ns before and 0 after, and 98 router markers stay at the sample banks'
+east pins. Its post-route stage, sign-off and the flight revision had not
+finished when this was written, and the hand-off views were built from no
+run yet. Every miss stands in signoff/pending with its figure and cause, and
+runs/ has the records.
 
 ## Targets and results
 
@@ -130,26 +130,25 @@ ran on r08, r09 or r10.
 
 Open items stand in signoff/pending. Known weaknesses:
 
-- The post-route stage moves new cells out of a macro halo only north or
-  south, which carried the SRAM output buffers of the sample banks into the
-  west gap (r10 setup and load misses).
-- Leaf buffers of the read-channel capture flops stand outside the blocked
-  channels, across the macro rows (r10 clock-pin slopes and insertion delay).
 - The turned sample banks' east pins are reached on a met4 track beside the
-  macro's obstructions. The banks now stand 0.80 um east of the core edge,
-  which a trial on the r10 database supports; no full run has used it yet.
-- Antenna repair after detailed routing stopped the router (DRT-0352) and is
-  left out of the post-route stage and the flight ECO, which therefore report
-  antenna nets without repairing them.
-- 96 diodes on clock nets have no supply connection (cause not traced).
+  macro's obstructions. Pin centres on met3 tracks (r10) and the banks 0.80 um
+  east of the core edge (r11) both left markers there: 175 and 98.
+- The sample banks' capture flops of port 0 are placed by the placer beside
+  their loads, not beside the SRAM pins, so each SRAM output drives a string
+  of repeaters. A floorplan that fixes them beside the pins stopped at the
+  repair stage's legalization (r11 trial) and was not kept.
+- The clock tree misses 3.5 ns of insertion or 0.7 ns of skew: four levels
+  reach 3.54 ns, three levels 3.33 ns with 0.76 ns of skew, because leaves of
+  one or two flops arrive early (r11 and its trial).
+- The post-route stage's antenna rounds each reroute the whole design's
+  stubborn tiles, which took most of the r11 post-route time.
 - The spine and the east gap reach 57 to 58% after placement, over the
   planned 55%, because the read channels and the row gaps hold no logic.
-- The rtl check's differing registers come from constant stage registers that
-  synthesis removes. Removing them in the RTL made a fresh synthesis rename
-  the FFT bank registers, so the RTL stays at the freeze for now.
+- The RTL change of commit cc10aed for the rtl check has no layout yet.
 - Two surviving mutants (a clock gate's test pin inverted, the intake clock
   enable stuck at 1) only add clock edges to idle groups. The sign-off bench
-  may not look inside the design, so no test catches them; three more change
-  no reachable state. doc/test_plan.rst gives the reasons.
+  may not look inside the design, and the mutants are drawn on the RTL without
+  its assertions, so no test catches them; three more change no reachable
+  state. doc/test_plan.rst gives the reasons.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
