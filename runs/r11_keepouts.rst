@@ -143,6 +143,47 @@ threads, and stopped in the repair stage when the legalizer failed on 61 cells
 in the east gap and the spine (DPL-0036), none of them near the sample banks.
 The cause was not traced, so the change was not kept.
 
+Post-route stage
+================
+
+The stage read the extracted parasitics of the routed database and repaired
+it. The flops were free to resize, the clock gates were not.
+
+.. code-block:: text
+
+   post_route: before hold fast worst  -0.070 ns,     7 endpoints below zero
+   post_route: before setup slow worst   0.051 ns
+   post_route: before max transition over 1.2 ns: 70 pins
+   post_route: repair hold fast worst   0.000 ns,     0 endpoints below zero
+   post_route: repair setup slow worst   0.312 ns
+   post_route: repair max transition over 1.2 ns: 13 pins
+   post_route: 112 cells added or resized
+   post_route: 13 unchanged cells moved by legalization
+
+Table 2 compares the stage with r10.
+
+.. table:: Table 2. Post-route stage, r10 and r11
+
+   ================================ ============ ============
+   Figure (stage's own report)      r10          r11
+   ================================ ============ ============
+   Setup at ss before repair        +0.295 ns    +0.051 ns
+   Setup at ss after repair         +0.069 ns    +0.312 ns
+   Pins over 1.2 ns before repair   378          70
+   Pins over 1.2 ns after repair    31           13
+   Cells added or resized           284          112
+   Unchanged cells moved            509          13
+   ================================ ============ ============
+
+One repeater (``wire7426``) found no site among its locked neighbours, so the
+stage freed 5,202 neighbouring logic cells, as it is written to, and the
+legalizer then moved only 13 of them. The incremental route of the 513 nets
+touched ended with 18 to 41 markers. The first antenna check found 100 nets,
+and ``repair_antennas -allow_congestion`` placed 609 diodes without the
+router refusing its guides, so DRT-0352 is gone. The route after that repair
+went from 4,641 markers to 89 in six iterations and then spent over ten
+minutes on each tile iteration.
+
 Not run
 =======
 
