@@ -181,8 +181,9 @@ legalizer then moved only 13 of them. The incremental route of the 513 nets
 touched ended with 18 to 41 markers. The first antenna check found 100 nets,
 and ``repair_antennas -allow_congestion`` placed 609 diodes without the
 router refusing its guides, so DRT-0352 is gone. The route after that repair
-went from 4,641 markers to 89 in six iterations and then spent over ten
-minutes on each tile iteration.
+went from 4,641 markers to 89 in six iterations and ended at 34 after its 24
+iterations, about 55 minutes in all. The second antenna check found 25 nets,
+and the second round placed 258 diodes and routed again.
 
 Not run
 =======
