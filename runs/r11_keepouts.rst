@@ -41,9 +41,10 @@ of the read-channel capture flops were carried across the macro rows.
                                   nets dont_touch, so that stage's ``global_connect`` passed
                                   over them (96 in r10)
 
-   ``repair_antennas              Without it, the repair's own global route marks the guides
-   -allow_congestion`` after      of the nets it changes as congested, and the router refuses
-   detailed routing, two rounds   them (DRT-0352 in r10)
+   Antenna repair after detailed  Without ``-allow_congestion``, the repair's own global route
+   routing with                   marks the guides of the nets it changes as congested, and
+   ``-allow_congestion``, two     the router refuses them (DRT-0352 in r10)
+   rounds
 
    Flops may be resized in the    The read-channel capture flops drive their loads across the
    post-route stage               macro rows (31 pins over 1.2 ns in r10); the flight ECO still
@@ -183,11 +184,59 @@ and ``repair_antennas -allow_congestion`` placed 609 diodes without the
 router refusing its guides, so DRT-0352 is gone. The route after that repair
 went from 4,641 markers to 89 in six iterations and ended at 34 after its 24
 iterations, about 55 minutes in all. The second antenna check found 25 nets,
-and the second round placed 258 diodes and routed again.
+and the second round placed 258 diodes and routed again, which ended at 83
+markers: 80 met4 spacing markers at the sample banks' east edge and 3 at a
+tied-off pin of their west edge. The stage's last antenna check found 11 nets.
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 11 net violations.
+   post_route: after  hold fast worst   0.000 ns,     0 endpoints below zero
+   post_route: after  setup slow worst   0.312 ns
+   post_route: after  max transition over 1.2 ns: 13 pins
+
+The whole stage took 2 h 3 min, three quarters of it in the three routes.
+
+.. figure:: r11_final.png
+
+   Final layout of run r11 (``make image IMAGE_STAGE=final``).
+
+Sign-off
+========
+
+``signoff run signoff/capoeira_cr.toml -j 8 --record``, from ``make signoff``.
+Table 3 gives the checks that had ended when this record was written, and the
+figures read from the check's own reports (``timing/*/setup.rpt``,
+``hold.rpt`` and ``ir/*.log``).
+
+.. table:: Table 3. Sign-off of r11 against r10
+
+   ============== ============================================= ============================================
+   Check          r10                                           r11
+   ============== ============================================= ============================================
+   slack          setup -3.934 ns at ss, -0.561 ns at tt        pass: setup +0.098 ns at ss (func),
+                                                                +1.960 ns (shift); hold +0.064 ns at ff,
+                                                                +0.291 ns at ss
+   clocks         144 register clock pins over 150 ps at tt     pass
+   grid           96 diodes without supplies                    pass
+   ir             not run                                       pass: 0.30% on VDD, 0.29% on VSS, 84.1 mW
+   lvs            2 shorts at the sample banks' east pins       pass
+   routing        175 router markers                            30 met4 spacing faults at the sample banks'
+                                                                east edge
+   antenna        159 nets                                      11 nets at SRAM inputs
+   electrical     215 pins over 1.2 ns, 41 over their load      38 pins over 1.2 ns (worst 1.473 ns), one
+                                                                SRAM output at 31.13 fF against 27.56 fF
+   rtl            46 registers (freeze RTL)                     46 registers (freeze RTL)
+   ============== ============================================= ============================================
+
+Lock, size, structure, design, crossings, equiv, placement, macros,
+parasitics, corners, coverage, constrained, exceptions, sdc, bench, gatesim,
+power and mutants passed. The checks that passed in r11 had pending rows from
+r10, which the command reported as rows to remove; they are removed.
 
 Not run
 =======
 
-At the time of this record the post-route stage was running with the router's
-iterations bounded at 24 (``DROUTE_END_ITER=24``); its results, the final
-stage and the sign-off are not in this record yet.
+The DRC check, the verdict, the own checks, the flight ECO, its sign-off and
+the hand-off views had not finished when this record was written, so none of
+their figures are given here.

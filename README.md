@@ -8,51 +8,51 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r10](runs/r10_final.png)
+![Final layout, run r11](runs/r11_final.png)
 
-The design is **not signed off**. The sign-off figures below come from run
-r10 (commit 1f63fee), which ended SIGNOFF FAIL: setup missed by 3.93 ns on
-sample-bank read paths, the router kept 175 markers at the turned sample
-banks' pins, 144 register clock pins were over 150 ps at tt and 96 diodes on
-clock nets had no supply connection. Commit 0222950 fixes the legalization
-that caused the setup miss and the clock-pin slopes, connects the diodes and
-repairs antennas after routing. Run r11 built that commit from a clean clone:
-its global route has no overflow, setup at ss on the extracted detailed route
-was +0.05 ns before the post-route repair and +0.31 ns after it, hold at ff
--0.07 ns before and 0 after, and 98 router markers stay at the sample banks'
-east pins. Its post-route stage, sign-off and the flight revision had not
-finished when this was written, and the hand-off views were built from no
-run yet. Every miss stands in signoff/pending with its figure and cause, and
-runs/ has the records.
+The design is **not signed off**. Run r11 built commit 0222950 from a clean
+clone through the floorplan, the designed clock tree, global and detailed
+routing, the post-route repair with two antenna rounds, fill and GDS, and ran
+the sign-off command on it. Setup and hold now pass at every corner in both
+modes, and so do the clocks, grid, IR, LVS, equivalence and gate-level checks.
+It still misses on 30 met4 spacing faults at the turned sample banks' east
+pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one SRAM output
+over its load, and the rtl check's 46 registers of the freeze RTL, which
+commit cc10aed mends in the RTL without a layout yet. The clock tree misses
+the insertion and skew targets of the own clock report. The DRC check, the
+own checks, the flight revision and the hand-off views of r11 had not
+finished when this was written. Every miss stands in signoff/pending with its
+figure and cause, and runs/ has the records.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Figures of r10 come
-from the clean build of commit 1f63fee and the sign-off command on it.
+Each figure names the run that gave it (runs/runs.rst). Figures of r11 come
+from the clean build of commit 0222950 and the sign-off command on it, those
+of r10 from commit 1f63fee.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles | r10 bench workload |
-| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2); 89,267 placed with scan, tree, diodes and repair (577,426 um2) | r01, r10 |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -3.934 ns, 13 of 14,435 endpoints (sample-bank dout0 into read_data) | r10 |
-| Shift mode, setup at ss | no negative slack | +1.297 ns | r10 |
-| Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.065 ns at ff, +0.296 ns at ss | r10 |
-| Max transition, core nets | 1.2 ns | 215 pins over at ss, worst 4.97 ns; 41 over their load | r10 |
-| Clock pins at tt (sign-off clocks check) | 150 ps | 144 of 6,179 over, worst 385 ps | r10 |
-| Clock skew at ss | 0.7 ns | 0.612 ns (final database) | r10 |
-| Insertion delay at ss | 3.5 ns | 3.657 ns (final database); 3.441 ns after the tree | r10 |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.454 ns worst at the sinks | r10 |
-| Hold buffers | under 8% of cell area | 0.15% (84 buffers) | r10 |
-| Flight ECO workload (finding R3) | within 3% of instances | 421 of 2,678 | r10 |
-| Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted on r10) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% | r09 (not run on r10) |
-| Global-route overflow | none | 0 | r10 |
-| Routing | no violation | 175 router markers, 12 DRC markers, 2 LVS shorts at the sample banks' pins; 159 antenna nets | r10 |
-| Region density after placement | about 55% | spine 57.2%, east gap 58.4% | r10 |
-| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r10 |
-| Scan shift through every chain | every chain flushed | pass | r10 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches | r10 sign-off |
-| Mutants | 85% all, 70% control | 29 of 30, 16 of 20 | r10 sign-off |
+| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2) | r01 |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.098 ns | r11 |
+| Shift mode, setup at ss | no negative slack | +1.960 ns | r11 |
+| Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.064 ns at ff, +0.291 ns at ss | r11 |
+| Max transition, core nets | 1.2 ns | 38 pins over at ss, worst 1.473 ns; one SRAM output at 31.13 fF against 27.56 fF | r11 |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass | r11 |
+| Clock skew at ss | 0.7 ns | 0.700 ns after the tree, placement parasitics; 0.612 ns on the r10 final database | r11, r10 |
+| Insertion delay at ss | 3.5 ns | 3.541 ns after the tree, placement parasitics; 3.657 ns on the r10 final database | r11, r10 |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.182 ns worst at the sinks after the tree; 0.454 ns on the r10 final database | r11, r10 |
+| Hold buffers | under 8% of cell area | 0.15% (84 buffers) | r10 (not counted on r11) |
+| Flight ECO workload (finding R3) | within 3% of instances | 421 of 2,678 | r10 (not counted on r11) |
+| Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted since) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% on VDD, 0.29% on VSS | r11 |
+| Global-route overflow | none | 0 | r11 |
+| Routing | no violation | 30 met4 spacing faults at the sample banks' east pins; LVS clean; 11 antenna nets | r11 |
+| Region density after placement | about 55% | spine 57.1%, east gap 58.4% | r11 |
+| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r11 |
+| Scan shift through every chain | every chain flushed | pass | r10 (not run on r11) |
+| Coverage | 90% lines and branches | pass | r11 sign-off |
+| Mutants | 85% all, 70% control | pass | r11 sign-off |
 
 ## RTL freeze
 
