@@ -229,14 +229,50 @@ figures read from the check's own reports (``timing/*/setup.rpt``,
    rtl            46 registers (freeze RTL)                     46 registers (freeze RTL)
    ============== ============================================= ============================================
 
+DRC passed as well. The verdict was ``SIGNOFF FAIL``: grid, ir, drc, lvs,
+slack and clocks failed only on their pending rows from r10, whose items now
+pass, and rtl, routing, antenna and electrical stayed open. ``--record``
+wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL capoeira_cr (not signed off): 19 passed; failed: grid, ir, drc, lvs, slack,
+   clocks; open: rtl, routing, antenna, electrical; not applicable: frozen, rebuilt, levels,
+   faults, record
+
 Lock, size, structure, design, crossings, equiv, placement, macros,
 parasitics, corners, coverage, constrained, exceptions, sdc, bench, gatesim,
 power and mutants passed. The checks that passed in r11 had pending rows from
 r10, which the command reported as rows to remove; they are removed.
 
+Own checks
+==========
+
+The own checks ran on the final database from ``make signoff``:
+
+.. table:: Table 4. Own checks of r11
+
+   ================== ====== ==========================================================
+   Check              Result Figures
+   ================== ====== ==========================================================
+   clock report, ss   FAIL   clk_core 2.873 to 3.685 ns, skew 0.812 ns; clk_reg pass;
+                             worst sink slope 0.213 ns
+   clock report, ff   pass   clk_core 1.073 to 1.426 ns, skew 0.354 ns
+   hold buffers       pass   535.5 um2, 0.093% of 574,147 um2 of standard cells
+   flight report      pass   338 items against 2,675 (3% of 89,166 instances): 328 data
+                             nets between 0.9 and 1.2 ns, 10 over 1.2 ns
+   ================== ====== ==========================================================
+
+The clock tree reads 0.14 ns later on the extracted database than after the
+tree stage, and the small leaves of the sample banks' capture flops stay
+early, so both clock targets are missed. Keeping the read-channel leaves in
+the channels cured the clock-pin slopes of r10, but it did not bring the
+insertion delay down.
+
 Not run
 =======
 
-The DRC check, the verdict, the own checks, the flight ECO, its sign-off and
-the hand-off views had not finished when this record was written, so none of
-their figures are given here.
+The scan shift simulation, the four-state simulation and the idle-power check
+of ``make signoff`` were still running when this record was written, and the
+flight ECO, its sign-off and the hand-off views come after them, so none of
+their figures are given here for r11.

@@ -20,7 +20,7 @@ its figures at the slow corner. Each run has a record beside this file.
    r08   210f8e3      GDS, sign-off  -0.383   -0.40      +0.050   0         206   88,168 cells, 570,929 um2
    r09   7e33690 (7)  GDS, sign-off  -0.077   -0.12      -0.097   0         206   88,168 cells, 570,929 um2
    r10   1f63fee (8)  GDS, sign-off  -3.934   -20.24     +0.065   0         175   89,267 cells, 577,426 um2
-   r11   0222950      GDS, sign-off  +0.098   0          +0.064   0         83    not counted (9)
+   r11   0222950      GDS, sign-off  +0.098   0          +0.064   0         83    89,158 cells, 574,147 um2 (9)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -31,8 +31,7 @@ ff, DRC as the router's markers. (4) With a change that was not kept. (5)
 Floorplan of commit 96555a0. (6) Synthesized from an RTL change that was not
 kept. (7) Placement of r08, later stages of this commit. (8) Started at commit
 c9c3026 and resumed after fixes of the post-route stage. (9) DRC is the
-router's marker count after the post-route stage; the cell count was not
-taken.
+router's marker count after the post-route stage.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03 and r07 with global-route parasitics, of r04, r08, r09, r10 and r11 from the

@@ -18,10 +18,11 @@ modes, and so do the clocks, grid, IR, LVS, equivalence and gate-level checks.
 It still misses on 30 met4 spacing faults at the turned sample banks' east
 pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one SRAM output
 over its load, and the rtl check's 46 registers of the freeze RTL, which
-commit cc10aed mends in the RTL without a layout yet. The clock tree misses
-the insertion and skew targets of the own clock report. The DRC check, the
-own checks, the flight revision and the hand-off views of r11 had not
-finished when this was written. Every miss stands in signoff/pending with its
+commit cc10aed mends in the RTL without a layout yet. DRC passes. The clock
+tree misses the insertion delay (3.685 ns) and skew (0.812 ns) targets of the
+own clock report at ss. The scan, four-state and idle-power checks, the
+flight revision and the hand-off views of r11 had not finished when this was
+written. Every miss stands in signoff/pending with its
 figure and cause, and runs/ has the records.
 
 ## Targets and results
@@ -33,17 +34,17 @@ of r10 from commit 1f63fee.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles | r10 bench workload |
-| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2) | r01 |
+| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2); 89,158 placed with scan, tree, diodes and repair (574,147 um2) | r01, r11 |
 | Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.098 ns | r11 |
 | Shift mode, setup at ss | no negative slack | +1.960 ns | r11 |
 | Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.064 ns at ff, +0.291 ns at ss | r11 |
 | Max transition, core nets | 1.2 ns | 38 pins over at ss, worst 1.473 ns; one SRAM output at 31.13 fF against 27.56 fF | r11 |
 | Clock pins at tt (sign-off clocks check) | 150 ps | pass | r11 |
-| Clock skew at ss | 0.7 ns | 0.700 ns after the tree, placement parasitics; 0.612 ns on the r10 final database | r11, r10 |
-| Insertion delay at ss | 3.5 ns | 3.541 ns after the tree, placement parasitics; 3.657 ns on the r10 final database | r11, r10 |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.182 ns worst at the sinks after the tree; 0.454 ns on the r10 final database | r11, r10 |
-| Hold buffers | under 8% of cell area | 0.15% (84 buffers) | r10 (not counted on r11) |
-| Flight ECO workload (finding R3) | within 3% of instances | 421 of 2,678 | r10 (not counted on r11) |
+| Clock skew at ss | 0.7 ns | 0.812 ns (final database) | r11 |
+| Insertion delay at ss | 3.5 ns | 3.685 ns (final database) | r11 |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks | r11 |
+| Hold buffers | under 8% of cell area | 0.093% (535.5 um2) | r11 |
+| Flight ECO workload (finding R3) | within 3% of instances | 338 of 2,675 | r11 |
 | Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted since) |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% on VDD, 0.29% on VSS | r11 |
 | Global-route overflow | none | 0 | r11 |
@@ -124,7 +125,7 @@ Liberty at ss, tt and ff, netlists with and without supply pins, SPEF for each
 corner and the SDC of each mode in build/views/base/ and build/views/flight/.
 The views are built, never committed. The ECO was tried on the r04 database
 only (1,529 changes against an allowance of 2,545); neither it nor the views
-ran on r08, r09 or r10.
+ran on r08, r09, r10 or r11.
 
 ## Open items
 
