@@ -261,6 +261,8 @@ The own checks ran on the final database from ``make signoff``:
    hold buffers       pass   535.5 um2, 0.093% of 574,147 um2 of standard cells
    flight report      pass   338 items against 2,675 (3% of 89,166 instances): 328 data
                              nets between 0.9 and 1.2 ns, 10 over 1.2 ns
+   scan shift         pass   6,179 scan flops on 16 chains, every chain flushed
+   four-state         pass   no control output unknown after reset
    ================== ====== ==========================================================
 
 The clock tree reads 0.14 ns later on the extracted database than after the
@@ -272,7 +274,7 @@ insertion delay down.
 Not run
 =======
 
-The scan shift simulation, the four-state simulation and the idle-power check
-of ``make signoff`` were still running when this record was written, and the
-flight ECO, its sign-off and the hand-off views come after them, so none of
-their figures are given here for r11.
+The idle-power check of ``make signoff`` was still building its simulation
+when this record was written, and the flight ECO, its sign-off and the
+hand-off views come after it, so none of their figures are given here for
+r11. The next full run builds the RTL of commit ``cc10aed``.

@@ -20,9 +20,9 @@ pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one SRAM output
 over its load, and the rtl check's 46 registers of the freeze RTL, which
 commit cc10aed mends in the RTL without a layout yet. DRC passes. The clock
 tree misses the insertion delay (3.685 ns) and skew (0.812 ns) targets of the
-own clock report at ss. The scan, four-state and idle-power checks, the
-flight revision and the hand-off views of r11 had not finished when this was
-written. Every miss stands in signoff/pending with its
+own clock report at ss. The scan shift and four-state checks pass; the
+idle-power check, the flight revision and the hand-off views of r11 had not
+finished when this was written. Every miss stands in signoff/pending with its
 figure and cause, and runs/ has the records.
 
 ## Targets and results
@@ -51,7 +51,7 @@ of r10 from commit 1f63fee.
 | Routing | no violation | 30 met4 spacing faults at the sample banks' east pins; LVS clean; 11 antenna nets | r11 |
 | Region density after placement | about 55% | spine 57.1%, east gap 58.4% | r11 |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r11 |
-| Scan shift through every chain | every chain flushed | pass | r10 (not run on r11) |
+| Scan shift through every chain | every chain flushed | pass | r11 |
 | Coverage | 90% lines and branches | pass | r11 sign-off |
 | Mutants | 85% all, 70% control | pass | r11 sign-off |
 
