@@ -148,16 +148,20 @@ set placement [list \
 # tracks, 0.68 um apart, and off them by a fixed fraction. Each sample bank
 # moves down by at most half a track so that every pin centre is on a track.
 #
-# The router reaches such a pin on the met4 track that crosses it, and runs
+# The router reaches each east pin on the met4 track that crosses it and runs
 # along the bank's edge from there. The macro's met4 obstructions stop 0.62 um
-# inside the edge, beside every pin, and many are wide enough for the 0.4 um
-# spacing. The banks therefore stand 0.80 um east of the core edge, which puts
-# a met4 track 0.12 um inside the outer end of every east pin and 0.50 um from
-# those obstructions. On the routed database of run r10 the move took the
-# router's markers at those pins from 175 to 25.
+# inside the edge, beside every pin, and the router holds them to the 0.4 um
+# wide-metal spacing. A 0.3 um wire is clear of them only when its track lies
+# within 0.07 um of the edge, so each bank moves east until its east edge
+# stands on a met4 track, 0.47 um from the obstructions to the wire's edge.
+# In run r11 a track 0.12 um inside the edge left 0.35 um and 98 markers.
 set met3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
 lassign [$met3_tracks getGridPatternY 0] track_origin track_count track_step
-set sample_shift 0.80
+set met4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
+lassign [$met4_tracks getGridPatternX 0] met4_origin met4_count met4_step
+set sample_east_edge [dbu [expr {$sample_x + $sample_depth}]]
+set sample_shift [expr {($met4_origin - $sample_east_edge) % $met4_step}]
+puts [format "sample banks: east edges %.2f um east onto a met4 track" [ord::dbu_to_microns $sample_shift]]
 
 foreach {inst x y orient} $placement {
     $inst setOrient $orient
@@ -166,7 +170,7 @@ foreach {inst x y orient} $placement {
         set pin_box [[$inst findITerm {addr0[0]}] getBBox]
         set offset  [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step}]
         if {$offset > $track_step / 2} { set offset [expr {$offset - $track_step}] }
-        $inst setLocation [dbu [expr {$x + $sample_shift}]] [expr {[dbu $y] - $offset}]
+        $inst setLocation [expr {[dbu $x] + $sample_shift}] [expr {[dbu $y] - $offset}]
     }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
