@@ -131,8 +131,12 @@ global_route -start_incremental
 # Nets that the repair creates or changes are estimated from placement, and
 # the others keep their extracted parasitics. Without an estimate the new
 # buffers were sized for bare pins, and their routed nets reached 11.8 ns.
+#
+# The margins cover what follows the repair. In run r11 the reroute and the
+# antenna diodes took 13 pins just over 1.2 ns here to 38 pins up to 1.47 ns
+# in the sign-off, and a spectrum bank's dout1 to 31 fF against 27.56 fF.
 est::set_parasitics_src placement
-repair_design -slew_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
@@ -289,9 +293,12 @@ route_detailed $end_iteration
 # repair_antennas routes the nets it changes globally on capacities that the
 # detailed wires already fill, and without -allow_congestion it marks their
 # guides congested, which the router then refuses (DRT-0352). Diodes join
-# clock nets too, so those nets are released first.
+# clock nets too, so those nets are released first. Each round adds one
+# diode to a net, and in run r11 two rounds took 100 nets to 25 and then 11,
+# all on SRAM inputs whose side-area ratio needs more than one, so the stage
+# runs up to four.
 foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     if {![check_antennas -report_file $post_dir/antennas_$round.rpt]} break
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     route_detailed $end_iteration
