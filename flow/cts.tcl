@@ -24,7 +24,7 @@ set wire_cap      0.215
 set leaf_load     100.0
 set leaf_span     150.0
 set leaf_slew     0.18
-set tree_levels   4
+set tree_levels   3
 set pull          0.65
 
 # ------------------------------------------------------------------------------
@@ -425,6 +425,69 @@ foreach level {level1 level2 level3 leaf} {
     }
 }
 puts [format "clock balance: %d tree buffers resized, latest sink %.3f ns" $resized $block_latest]
+
+# ------------------------------------------------------------------------------
+# Delay trim
+# ------------------------------------------------------------------------------
+# The free group has a buffer where the others have a gate, and leaves of one
+# or two flops apart from their group (the capture flops along a sample
+# bank's edge) stay early even at the smallest size. Working down from the
+# free group's gate buffer, a buffer whose sinks all arrive ahead of the
+# block's latest sink takes whichever single cell of clkbuf_1 and the
+# clkdlybuf4s family brings them latest without passing that sink or the
+# slope limits of its nets. No stage is added, and the register-port tree is
+# left alone because its skew counts only within clk_reg.
+set trim_masters {sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set trim_window 0.05
+set trimmed 0
+foreach level {gate level1 level2 leaf} {
+    time_tree
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^clock_(\[a-z\]+)_${level}(_\\d+)?\$" [$inst getName]] || [string match clock_reg_* [$inst getName]]} continue
+        set pins [sink_pins $inst]
+        set arrival [latest $pins]
+        if {$arrival < $block_latest - $trim_window} {
+            lappend buffers [list $inst $pins [expr {$level eq "leaf" ? $leaf_slew : 0.6}] [$inst getMaster] $arrival]
+        }
+    }
+    foreach name $trim_masters {
+        set master [[ord::get_db] findMaster $name]
+        foreach buffer $buffers { [lindex $buffer 0] swapMaster $master }
+        time_tree
+        set kept {}
+        foreach buffer $buffers {
+            lassign $buffer inst pins limit chosen best
+            set arrival [latest $pins]
+            if {$arrival <= $block_latest && $arrival > $best && [load_slew $inst] <= $limit} {
+                set chosen $master
+                set best   $arrival
+            }
+            lappend kept [list $inst $pins $limit $chosen $best]
+        }
+        set buffers $kept
+    }
+    foreach buffer $buffers {
+        lassign $buffer inst pins limit chosen
+        $inst swapMaster $chosen
+        if {[string match *clkdlybuf* [$chosen getName]]} { incr trimmed }
+    }
+}
+time_tree
+set core_earliest 1e9
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_[a-z]+_leaf_\d+$} [$inst getName]] || [string match clock_reg_* [$inst getName]]} continue
+    foreach pin [sink_pins $inst] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        set core_earliest [expr {min($core_earliest, [$path arrival] * 1e9)}]
+    }
+}
+puts [format "clock trim: %d buffers on delay cells, clk_core sinks from %.3f ns" $trimmed $core_earliest]
 clear_blockages
 detailed_placement
 estimate_parasitics -placement
