@@ -429,53 +429,110 @@ puts [format "clock balance: %d tree buffers resized, latest sink %.3f ns" $resi
 # ------------------------------------------------------------------------------
 # Delay trim
 # ------------------------------------------------------------------------------
-# The free group has a buffer where the others have a gate, and leaves of one
-# or two flops apart from their group (the capture flops along a sample
-# bank's edge) stay early even at the smallest size. Working down from the
-# free group's gate buffer, a buffer whose sinks all arrive ahead of the
-# block's latest sink takes whichever single cell of clkbuf_1 and the
-# clkdlybuf4s family brings them latest without passing that sink or the
-# slope limits of its nets. No stage is added, and the register-port tree is
-# left alone because its skew counts only within clk_reg.
-set trim_masters {sky130_fd_sc_hd__clkbuf_1
+# Groups whose gates stand near the spine centre, and leaves of one or two
+# flops apart from their group (the capture flops along a sample bank's
+# edge), arrive early even at the smallest sizes. Working down from the feed
+# buffers, a cell whose sinks all arrive ahead of the block's latest sink
+# takes whichever single cell brings them latest without passing that sink or
+# the slope limits of its nets: a clock gate one of the smaller sdlclkp
+# sizes, a buffer a smaller clkbuf or one of the clkdlybuf4s family. No stage
+# is added, and the register-port tree is left alone because its skew counts
+# only within clk_reg.
+set trim_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set trim_gates {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 set trim_window 0.05
-set trimmed 0
-foreach level {gate level1 level2 leaf} {
-    time_tree
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {![regexp "^clock_(\[a-z\]+)_${level}(_\\d+)?\$" [$inst getName]] || [string match clock_reg_* [$inst getName]]} continue
-        set pins [sink_pins $inst]
-        set arrival [latest $pins]
-        if {$arrival < $block_latest - $trim_window} {
-            lappend buffers [list $inst $pins [expr {$level eq "leaf" ? $leaf_slew : 0.6}] [$inst getMaster] $arrival]
+
+proc gate_sinks {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set pins [concat $pins [sink_pins [$iterm getInst]]] }
+    }
+    return $pins
+}
+
+# A feed buffer drives a clock gate, whose sinks are those of its tree.
+proc subtree_sinks {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match *dlclkp* [[$load getMaster] getName]]} {
+            set pins [concat $pins [gate_sinks $load]]
+        } else {
+            set pins [concat $pins [sink_pins $inst]]
+            break
         }
     }
-    foreach name $trim_masters {
+    return $pins
+}
+
+proc gate_slew {gate} {
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc trim_level {cells candidates} {
+    global block_latest
+    foreach name $candidates {
         set master [[ord::get_db] findMaster $name]
-        foreach buffer $buffers { [lindex $buffer 0] swapMaster $master }
+        foreach cell $cells { [lindex $cell 0] swapMaster $master }
         time_tree
         set kept {}
-        foreach buffer $buffers {
-            lassign $buffer inst pins limit chosen best
+        foreach cell $cells {
+            lassign $cell inst pins limit chosen best kind
             set arrival [latest $pins]
-            if {$arrival <= $block_latest && $arrival > $best && [load_slew $inst] <= $limit} {
+            set slew [expr {$kind eq "gate" ? [gate_slew $inst] : [load_slew $inst]}]
+            if {$arrival <= $block_latest && $arrival > $best && $slew <= $limit} {
                 set chosen $master
                 set best   $arrival
             }
-            lappend kept [list $inst $pins $limit $chosen $best]
+            lappend kept [list $inst $pins $limit $chosen $best $kind]
         }
-        set buffers $kept
+        set cells $kept
     }
-    foreach buffer $buffers {
-        lassign $buffer inst pins limit chosen
+    set trimmed 0
+    foreach cell $cells {
+        lassign $cell inst pins limit chosen
+        if {$chosen ne [$inst getMaster]} { incr trimmed }
         $inst swapMaster $chosen
-        if {[string match *clkdlybuf* [$chosen getName]]} { incr trimmed }
     }
+    return $trimmed
+}
+
+set trimmed 0
+foreach level {feed gate level1 level2 leaf} {
+    time_tree
+    set cells {}
+    if {$level eq "gate"} {
+        foreach gate $gates {
+            set pins [gate_sinks $gate]
+            set arrival [latest $pins]
+            if {$arrival < $block_latest - $trim_window} {
+                lappend cells [list $gate $pins 0.6 [$gate getMaster] $arrival gate]
+            }
+        }
+        incr trimmed [trim_level $cells $trim_gates]
+        set cells {}
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp "^clock_(\[a-z\]+)_${level}(_\\d+)?\$" [$inst getName]] || [string match clock_reg_* [$inst getName]]} continue
+        set pins [subtree_sinks $inst]
+        set arrival [latest $pins]
+        if {$arrival < $block_latest - $trim_window} {
+            lappend cells [list $inst $pins [expr {$level eq "leaf" ? $leaf_slew : 0.6}] [$inst getMaster] $arrival buffer]
+        }
+    }
+    incr trimmed [trim_level $cells $trim_buffers]
 }
 time_tree
 set core_earliest 1e9
@@ -487,7 +544,7 @@ foreach inst [$block getInsts] {
         set core_earliest [expr {min($core_earliest, [$path arrival] * 1e9)}]
     }
 }
-puts [format "clock trim: %d buffers on delay cells, clk_core sinks from %.3f ns" $trimmed $core_earliest]
+puts [format "clock trim: %d cells trimmed, clk_core sinks from %.3f ns" $trimmed $core_earliest]
 clear_blockages
 detailed_placement
 estimate_parasitics -placement
