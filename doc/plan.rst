@@ -784,7 +784,7 @@ gap between spectrum banks 2 and 3 to the middle of the spine. There, one feed
 buffer for each group drives the wire out to the group's clock gate. Each gate
 stands at the root of its own tree, near the centre of its sinks, and drives a
 single root buffer beside it. The free group has a buffer in the gate's place, so
-that every group has the same depth. Below the root every group has three more
+that every group has the same depth. Below the root every group has two more
 levels, the last of which are the leaves. The leaves are clustered by load and
 each level above them by count. Branch buffers are drawn toward their drivers so
 that the wire is shared among the levels.
@@ -810,61 +810,71 @@ the insertion delay at ss from those stage delays.
 
    Clock gate                   Root buffer beside it                     0.40
 
-   Levels 1 to 3                Branch nets                               1.26
+   Levels 1 and 2               Branch nets                               0.84
 
    Leaf                         100 fF within 150 um                      0.38
 
-   Total                                                                  3.04
+   Total                                                                  2.62
    ============================ ========================================= ==========
 
-The total leaves about one stage under the 3.5 ns limit. The groups whose sinks
-spread over most of the die (lanes, fft, peak and free) load their branch nets
-beyond 130 fF, and those stages take 0.5 to 0.6 ns. The earlier groups are
-balanced to the latest sink by buffer size. Working down from the roots one level
-at a time, each buffer takes the smallest of ``clkbuf_16``, ``clkbuf_8``,
-``clkbuf_4`` and ``clkbuf_2`` that keeps its sinks no later than the latest sink
-of the block. Leaf nets are held to 0.18 ns of transition at ss and branch nets
-to 0.6 ns. No delay chains are used.
+The total leaves about two stages under the 3.5 ns limit, and the tree uses
+part of that room. The groups whose sinks spread over most of the die (lanes,
+fft, peak and free) load their branch nets beyond 130 fF, and those stages take
+0.5 to 0.6 ns. A fourth level, as in runs r10 and r11, put the latest sink at
+3.54 ns with placement parasitics, which routing took to 3.69 ns.
+
+The groups arrive apart, because their gates stand at different distances from
+the spine centre and their spreads differ. They are balanced to the latest sink
+of the block in two passes, and no delay chains are used. First, working down
+from the roots one level at a time, each buffer takes the smallest of
+``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4`` and ``clkbuf_2`` that keeps its sinks
+no later than that sink. Then, working down from the feed buffers, each cell
+whose sinks all still arrive ahead of it takes whichever single cell brings them
+latest without passing it: a clock gate one of the smaller ``sdlclkp`` sizes, a
+buffer a smaller ``clkbuf`` or one of the ``clkdlybuf4s`` cells. The trim adds no
+stage. In both passes leaf nets are held to 0.18 ns of transition at ss and the
+other clock nets to 0.6 ns. The ``clk_reg`` tree is left out of the trim,
+because its skew counts only within its own clock.
 
 Table 18 gives the tree of each group as the stage built it on the repaired
-placement of run r10. The buffers include the group's feed buffer, and for the
+placement of run r12. The buffers include the group's feed buffer, and for the
 free group the buffer in the gate's place.
 
-.. table:: Table 18. Tree levels by group, run r10
+.. table:: Table 18. Tree levels by group, run r12
 
-   ============== ======= ======== ======== ======== ====== =========
-   Group          Sinks   Level 1  Level 2  Level 3  Leaves Buffers
-   ============== ======= ======== ======== ======== ====== =========
-   intake         50      1        3        7        17     29
+   ============== ======= ======== ======== ====== =========
+   Group          Sinks   Level 1  Level 2  Leaves Buffers
+   ============== ======= ======== ======== ====== =========
+   intake         50      1        4        16     22
 
-   soft           156     1        3        11       36     52
+   soft           156     1        6        39     47
 
-   lanes          1,963   1        5        27       141    175
+   lanes          1,963   1        11       129    142
 
-   fft            1,285   1        5        30       161    198
+   fft            1,285   1        12       153    167
 
-   peak           1,038   1        4        17       70     93
+   peak           1,038   1        8        67     77
 
-   phase          161     1        2        6        13     23
+   phase          161     1        3        11     16
 
-   output         1,091   1        4        16       64     86
+   output         1,091   1        8        67     77
 
-   free           391     1        3        12       39     57
+   free           391     1        6        40     49
 
-   ``clk_reg``    58      1        3        none     11     17
-   ============== ======= ======== ======== ======== ====== =========
+   ``clk_reg``    58      1        4        16     23
+   ============== ======= ======== ======== ====== =========
 
 The sinks include the SRAM clock pins of each group. The ``clk_reg`` tree has its
-own pin buffer and a feed buffer at the spine centre, which its 17 buffers
-include, and two levels below the feed. The ``clk_core`` pin buffer is the one
-buffer not counted in the table, which makes 731 clock buffers in all. The
-intake and soft groups spread thinly over the spine and the east gap, so the
-150 um bound rather than the load cuts most of their leaves.
+own pin buffer and a feed buffer at the spine centre, which its 23 buffers
+include. The ``clk_core`` pin buffer is the one buffer not counted in the table,
+which makes 621 clock buffers in all. The trim gave 123 of them a
+``clkdlybuf4s`` cell and two clock gates the ``sdlclkp_1`` size. The intake and
+soft groups spread thinly over the spine and the east gap, so the 150 um bound
+rather than the load cuts most of their leaves.
 
-With placement parasitics in run r10, the ``clk_core`` sinks arrive at ss
-between 3.10 and 3.44 ns, a skew of 0.34 ns, and at ff between 1.20 and
-1.35 ns. The ``clk_reg`` sinks arrive at ss between 2.35 and 2.48 ns. The worst
-sink transition at ss is 0.25 ns, at a spectrum bank's clock pin.
+With placement parasitics in run r12, after the stage's setup and hold repair,
+the ``clk_core`` sinks arrive at ss between 2.98 and 3.42 ns, a skew of
+0.44 ns. The run record gives the figures after routing.
 
 Scan
 ====
