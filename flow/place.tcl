@@ -11,8 +11,13 @@ open_stage pdn
 # The target density is the 55% that no region should pass, to leave room for
 # repair, the clock tree and the timing ECO. Where the cells need more, the
 # placer raises the target and says so (GPL-0302).
+#
+# The routability mode inflates cells where the placer's own route estimate
+# overflows. Without it, the RTL of commit cc10aed placed the output unit's
+# storage against the east edge between the soft banks, and a global route of
+# that placement overflowed on 2,536 edges there (run r12).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.55 -timing_driven
+global_placement -density 0.55 -timing_driven -routability_driven
 
 # ------------------------------------------------------------------------------
 # Scan chains
