@@ -21,6 +21,7 @@ its figures at the slow corner. Each run has a record beside this file.
    r09   7e33690 (7)  GDS, sign-off  -0.077   -0.12      -0.097   0         206   88,168 cells, 570,929 um2
    r10   1f63fee (8)  GDS, sign-off  -3.934   -20.24     +0.065   0         175   89,267 cells, 577,426 um2
    r11   0222950      GDS, sign-off  +0.098   0          +0.064   0         83    89,158 cells, 574,147 um2 (9)
+   r12   50307e4 (10) global route   -19.17   -295.2     not run  3,114     n/a   82,903 cells, 555,862 um2 (11)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -31,8 +32,10 @@ ff, DRC as the router's markers. (4) With a change that was not kept. (5)
 Floorplan of commit 96555a0. (6) Synthesized from an RTL change that was not
 kept. (7) Placement of r08, later stages of this commit. (8) Started at commit
 c9c3026 and resumed after fixes of the post-route stage. (9) DRC is the
-router's marker count after the post-route stage.
+router's marker count after the post-route stage. (10) RTL of commit
+cc10aed, stopped at global route on its overflow; WNS and TNS before the
+stage's repair. (11) After the tree stage, without taps.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
-ideal clocks, of r03 and r07 with global-route parasitics, of r04, r08, r09, r10 and r11 from the
+ideal clocks, of r03, r07 and r12 with global-route parasitics, of r04, r08, r09, r10 and r11 from the
 sign-off command on the routed and extracted database.
