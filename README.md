@@ -133,19 +133,26 @@ Open items stand in signoff/pending. Known weaknesses:
 
 - The turned sample banks' east pins are reached on a met4 track beside the
   macro's obstructions. Pin centres on met3 tracks (r10) and the banks 0.80 um
-  east of the core edge (r11) both left markers there: 175 and 98.
+  east of the core edge (r11) both left markers there: 175 and 98. The third
+  attempt stands the banks' east edges on a met4 track, 0.47 um from the
+  obstructions; it has not been routed yet.
 - The sample banks' capture flops of port 0 are placed by the placer beside
   their loads, not beside the SRAM pins, so each SRAM output drives a string
   of repeaters. A floorplan that fixes them beside the pins stopped at the
   repair stage's legalization (r11 trial) and was not kept.
-- The clock tree misses 3.5 ns of insertion or 0.7 ns of skew: four levels
-  reach 3.54 ns, three levels 3.33 ns with 0.76 ns of skew, because leaves of
-  one or two flops arrive early (r11 and its trial).
+- The clock tree misses 3.5 ns of insertion or 0.7 ns of skew in every routed
+  run so far: four levels reached 3.685 ns and 0.812 ns after routing (r11).
+  The tree of r12, three levels and a trim of early branches by single slower
+  cells, spans 2.983 to 3.418 ns with placement parasitics, and has not been
+  routed yet.
 - The post-route stage's antenna rounds each reroute the whole design's
   stubborn tiles, which took most of the r11 post-route time.
-- The spine and the east gap reach 57 to 58% after placement, over the
-  planned 55%, because the read channels and the row gaps hold no logic.
-- The RTL change of commit cc10aed for the rtl check has no layout yet.
+- The spine and the east gap reach 57 to 62% after placement, over the
+  planned 55%, because the read channels and the row gaps hold no logic. The
+  routability mode of the placer, which the RTL of commit cc10aed needs to
+  route the east end (r12), trades spine density for east-gap density.
+- The RTL change of commit cc10aed for the rtl check has been placed and
+  routed globally (r12) but not yet through the sign-off.
 - Two surviving mutants (a clock gate's test pin inverted, the intake clock
   enable stuck at 1) only add clock edges to idle groups. The sign-off bench
   may not look inside the design, and the mutants are drawn on the RTL without
