@@ -837,44 +837,44 @@ other clock nets to 0.6 ns. The ``clk_reg`` tree is left out of the trim,
 because its skew counts only within its own clock.
 
 Table 18 gives the tree of each group as the stage built it on the repaired
-placement of run r12. The buffers include the group's feed buffer, and for the
+placement of run r13. The buffers include the group's feed buffer, and for the
 free group the buffer in the gate's place.
 
-.. table:: Table 18. Tree levels by group, run r12
+.. table:: Table 18. Tree levels by group, run r13
 
    ============== ======= ======== ======== ====== =========
    Group          Sinks   Level 1  Level 2  Leaves Buffers
    ============== ======= ======== ======== ====== =========
-   intake         50      1        4        16     22
+   intake         50      1        4        19     25
 
-   soft           156     1        6        39     47
+   soft           156     1        6        33     41
 
-   lanes          1,963   1        11       129    142
+   lanes          1,963   1        11       132    145
 
-   fft            1,285   1        12       153    167
+   fft            1,285   1        12       147    161
 
-   peak           1,038   1        8        67     77
+   peak           1,038   1        8        72     82
 
    phase          161     1        3        11     16
 
-   output         1,091   1        8        67     77
+   output         1,091   1        7        56     65
 
-   free           391     1        6        40     49
+   free           391     1        6        38     47
 
-   ``clk_reg``    58      1        4        16     23
+   ``clk_reg``    58      1        4        17     24
    ============== ======= ======== ======== ====== =========
 
 The sinks include the SRAM clock pins of each group. The ``clk_reg`` tree has its
-own pin buffer and a feed buffer at the spine centre, which its 23 buffers
+own pin buffer and a feed buffer at the spine centre, which its 24 buffers
 include. The ``clk_core`` pin buffer is the one buffer not counted in the table,
-which makes 621 clock buffers in all. The trim gave 123 of them a
-``clkdlybuf4s`` cell and two clock gates the ``sdlclkp_1`` size. The intake and
+which makes 607 clock buffers in all. The trim gave 116 of them a
+``clkdlybuf4s`` cell and three clock gates the ``sdlclkp_1`` size. The intake and
 soft groups spread thinly over the spine and the east gap, so the 150 um bound
 rather than the load cuts most of their leaves.
 
-With placement parasitics in run r12, after the stage's setup and hold repair,
-the ``clk_core`` sinks arrive at ss between 2.98 and 3.42 ns, a skew of
-0.44 ns. The run record gives the figures after routing.
+With placement parasitics in run r13, after the stage's setup and hold repair,
+the ``clk_core`` sinks arrive at ss between 2.99 and 3.38 ns, a skew of
+0.39 ns. The run record gives the figures after routing.
 
 Scan
 ====
