@@ -10,26 +10,30 @@ eight OpenRAM SRAMs, at 79 MHz.
 
 ![Final layout, run r11](runs/r11_final.png)
 
-The design is **not signed off**. Run r11 built commit 0222950 from a clean
-clone through the floorplan, the designed clock tree, global and detailed
-routing, the post-route repair with two antenna rounds, fill and GDS, and ran
-the sign-off command on it. Setup and hold now pass at every corner in both
-modes, and so do the clocks, grid, IR, LVS, equivalence and gate-level checks.
-It still misses on 30 met4 spacing faults at the turned sample banks' east
-pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one SRAM output
-over its load, and the rtl check's 46 registers of the freeze RTL, which
-commit cc10aed mends in the RTL without a layout yet. DRC passes. The clock
-tree misses the insertion delay (3.685 ns) and skew (0.812 ns) targets of the
-own clock report at ss. The scan shift and four-state checks pass; the
-idle-power check, the flight revision and the hand-off views of r11 had not
-finished when this was written. Every miss stands in signoff/pending with its
-figure and cause, and runs/ has the records.
+The design is **not signed off**. The last run through the whole sign-off, r11,
+built commit 0222950 from a clean clone to GDS. Setup and hold passed at every
+corner in both modes, and so did the clocks, grid, IR, LVS, DRC, equivalence and
+gate-level checks. It missed on 30 met4 spacing faults at the turned sample
+banks' east pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one
+SRAM output over its load, the rtl check's 46 registers of the freeze RTL, and
+the own clock report's insertion delay (3.685 ns) and skew (0.812 ns) at ss.
+
+Runs r12 and r13 build the RTL of commit cc10aed, which mends the rtl check,
+with the sample banks' east edges on a met4 track, a clock tree of three levels
+with a delay trim of early branches, and wider post-route repair margins. The
+first placement of that RTL overflowed at the east end (r12), so placement now
+runs in routability mode. Run r13 reached global route with no overflow and
+with the tree at 2.985 to 3.380 ns at ss on placement parasitics; its detailed
+route, sign-off, flight revision and views had not ended when this was
+written. Every miss stands in signoff/pending with its figure and cause, and
+runs/ has the records.
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Figures of r11 come
 from the clean build of commit 0222950 and the sign-off command on it, those
-of r10 from commit 1f63fee.
+of r10 from commit 1f63fee, and those of r13 from commit 61c0687 before
+detailed routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,16 +44,16 @@ of r10 from commit 1f63fee.
 | Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.064 ns at ff, +0.291 ns at ss | r11 |
 | Max transition, core nets | 1.2 ns | 38 pins over at ss, worst 1.473 ns; one SRAM output at 31.13 fF against 27.56 fF | r11 |
 | Clock pins at tt (sign-off clocks check) | 150 ps | pass | r11 |
-| Clock skew at ss | 0.7 ns | 0.812 ns (final database) | r11 |
-| Insertion delay at ss | 3.5 ns | 3.685 ns (final database) | r11 |
+| Clock skew at ss | 0.7 ns | 0.812 ns (final database, r11); 0.395 ns with placement parasitics (r13) | r11, r13 |
+| Insertion delay at ss | 3.5 ns | 3.685 ns (final database, r11); 3.380 ns with placement parasitics (r13) | r11, r13 |
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks | r11 |
 | Hold buffers | under 8% of cell area | 0.093% (535.5 um2) | r11 |
 | Flight ECO workload (finding R3) | within 3% of instances | 338 of 2,675 | r11 |
 | Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted since) |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% on VDD, 0.29% on VSS | r11 |
-| Global-route overflow | none | 0 | r11 |
+| Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | r11, r12, r13 |
 | Routing | no violation | 30 met4 spacing faults at the sample banks' east pins; LVS clean; 11 antenna nets | r11 |
-| Region density after placement | about 55% | spine 57.1%, east gap 58.4% | r11 |
+| Region density after placement | about 55% | spine 55.7%, east gap 61.9% | r13 |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r11 |
 | Scan shift through every chain | every chain flushed | pass | r11 |
 | Coverage | 90% lines and branches | pass | r11 sign-off |
