@@ -146,9 +146,9 @@ Open items stand in signoff/pending. Known weaknesses:
   repair stage's legalization (r11 trial) and was not kept.
 - The clock tree misses 3.5 ns of insertion or 0.7 ns of skew in every routed
   run so far: four levels reached 3.685 ns and 0.812 ns after routing (r11).
-  The tree of r12, three levels and a trim of early branches by single slower
-  cells, spans 2.983 to 3.418 ns with placement parasitics, and has not been
-  routed yet.
+  The tree of r13, three levels and a trim of early branches by single slower
+  cells, spans 2.985 to 3.380 ns with placement parasitics, and has not been
+  routed to the end yet.
 - The post-route stage's antenna rounds each reroute the whole design's
   stubborn tiles, which took most of the r11 post-route time.
 - The spine and the east gap reach 57 to 62% after placement, over the
@@ -156,7 +156,7 @@ Open items stand in signoff/pending. Known weaknesses:
   routability mode of the placer, which the RTL of commit cc10aed needs to
   route the east end (r12), trades spine density for east-gap density.
 - The RTL change of commit cc10aed for the rtl check has been placed and
-  routed globally (r12) but not yet through the sign-off.
+  routed globally (r12, r13) but not yet through the sign-off.
 - Two surviving mutants (a clock gate's test pin inverted, the intake clock
   enable stuck at 1) only add clock edges to idle groups. The sign-off bench
   may not look inside the design, and the mutants are drawn on the RTL without
