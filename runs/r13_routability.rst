@@ -81,6 +81,19 @@ antenna repair placed 5,797 diodes and 164 jumpers in five rounds and left 3
 nets. The floorplan was therefore accepted at global route, and the detailed
 route started.
 
+Detailed route, first iterations
+================================
+
+The detailed route had run these iterations in its first hour at 8 threads,
+at a pace close to that of r11 (45,011, then 7,061 at iteration 3):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45642.       (iteration 0)
+   [INFO DRT-0199]   Number of violations = 27311.       (iteration 1)
+   [INFO DRT-0199]   Number of violations = 27425.       (iteration 2)
+   [INFO DRT-0199]   Number of violations = 6257.       (iteration 3)
+
 Not yet run
 ===========
 
