@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all views synth floorplan pdn place repair cts groute droute post final eco handoff-views eco-changes \
+.PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post final eco eco-changes \
         check-floorplan route-budget clean image \
         clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state idle-power
 all: final
@@ -58,7 +58,7 @@ OPENROAD_RUN = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 # ------------------------------------------------------------------------------
 # Each copy is replaced only when its content changes, so that the stage keys
 # stay put across runs.
-views:
+macro-views:
 	@mkdir -p $(MACRO_VIEWS)
 	@for name in $(SRAM_NAMES); do \
 	    sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
@@ -77,7 +77,7 @@ views:
 # ------------------------------------------------------------------------------
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
-synth: views
+synth: macro-views
 	$(call stage,synth,$(RTL_FILES) flow/config.mk $(VIEWS),,\
 	    $(ORFS) clean_synth && $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v && \
 	    cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth/synth.v && \
@@ -138,9 +138,15 @@ eco: final
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-handoff-views: final eco
+views: views-base views-flight
+
+views-base: final
 	THREADS=$(THREADS) OPENROAD=$(OPENROAD) flow/views.sh base
+
+views-flight: eco
 	THREADS=$(THREADS) OPENROAD=$(OPENROAD) flow/views.sh flight
+
+handoff-views: views
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -234,7 +240,7 @@ signoff: final
 	    REPORT_STAGE=eco CHECKS=$(FLIGHT_CHECKS)
 	-python3 scripts/run_summary.py $(BUILD_DIR)/signoff/capoeira_cr_flight/report.json $(FLIGHT_LOGS) \
 	    | tee $(FLIGHT_CHECKS)/summary.txt
-	-$(MAKE) --no-print-directory handoff-views
+	-$(MAKE) --no-print-directory -k views
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:

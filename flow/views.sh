@@ -16,7 +16,12 @@ done
 VIEWS_REVISION=$revision VIEWS_CORNER=tt VIEWS_MODE=shift $openroad_run flow/views.tcl \
     2>&1 | tee $views_dir/views_shift.log
 
-for view in capoeira_cr.lef capoeira_cr.v capoeira_cr_pg.v capoeira_cr.func.sdc capoeira_cr.shift.sdc \
+case $revision in
+    base)   cp $BUILD_DIR/final/final.gds $views_dir/capoeira_cr.gds ;;
+    flight) cp $BUILD_DIR/eco/eco.gds $views_dir/capoeira_cr.gds ;;
+esac
+
+for view in capoeira_cr.gds capoeira_cr.lef capoeira_cr.v capoeira_cr_pg.v capoeira_cr.func.sdc capoeira_cr.shift.sdc \
             capoeira_cr_ss.lib capoeira_cr_tt.lib capoeira_cr_ff.lib \
             capoeira_cr_ss.spef capoeira_cr_tt.spef capoeira_cr_ff.spef; do
     if [ ! -s $views_dir/$view ]; then
