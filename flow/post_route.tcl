@@ -167,38 +167,47 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repeaters that repair drops on a long wire can land over a macro or in a
 # blocked gap, and are moved toward the spine first.
 clear_blockages
-if {[catch {detailed_placement -max_displacement {50 20}}]} {
-    # Where a resized cell finds no room among locked neighbours, the logic
-    # cells near every changed cell are freed to move locally too. Flops,
-    # clock gates and tree cells stay locked.
-    set dbu  [$block getDefUnits]
-    set bin  [expr {10 * $dbu}]
-    set near {}
-    foreach inst $changed {
-        lassign [$inst getLocation] x y
-        dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
-    }
+# Where a resized cell finds no room among locked neighbours, the logic cells
+# near every changed cell are freed to move locally too, within one 10 um bin
+# and then within two and four. Flops, clock gates and tree cells stay locked.
+set dbu  [$block getDefUnits]
+set bin  [expr {10 * $dbu}]
+set near {}
+foreach inst $changed {
+    lassign [$inst getLocation] x y
+    dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
+}
+set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
+foreach radius {1 2 4} {
+    if {$legal} break
     set freed 0
     foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "PLACED"} continue
         if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
         lassign [$inst getLocation] x y
         set column [expr {$x / $bin}]
         set row    [expr {$y / $bin}]
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
+        for {set dx -$radius} {$dx <= $radius && [$inst getPlacementStatus] ne "PLACED"} {incr dx} {
+            for {set dy -$radius} {$dy <= $radius} {incr dy} {
                 if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} {
                     $inst setPlacementStatus PLACED
                     incr freed
                     break
                 }
             }
-            if {[$inst getPlacementStatus] eq "PLACED"} break
         }
     }
-    puts "post_route: $freed neighbouring cells freed for legalization"
+    puts "post_route: $freed more neighbouring cells freed within $radius bins"
     clear_blockages
-    detailed_placement -max_displacement {50 20}
+    set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
 }
+# A last pass lets the freed cells move further. In run r13 a buf_12 of a
+# 57-load net at the east core edge found no site within 50 um.
+if {!$legal} {
+    clear_blockages
+    set legal [expr {![catch {detailed_placement -max_displacement {150 60}}]}]
+}
+if {!$legal} { error "post_route: changed cells could not be legalized" }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
