@@ -278,7 +278,11 @@ global_route -end_incremental -allow_congestion
 
 # A pin that still has no access point stops the router. Its cell's nets are
 # then rerouted as well and the route starts again.
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+# In run r13 the incremental route reached 117 markers at iteration 6 and
+# then stayed between 112 and 124 up to iteration 53, most of them NS-metal
+# markers at the sample banks' east pins that no iteration mends, so each
+# route stops after iteration 12.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 12}]
 proc route_detailed {iterations} {
     global block post_dir
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
