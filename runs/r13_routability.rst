@@ -9,8 +9,10 @@ Run
 build folder held synthesis, floorplan and power grid of run r12, whose inputs
 this commit does not change. Placement and every later stage ran anew. The
 only change from r12 is global placement in routability mode (run r12 gives
-the cause). This record gives the run up to the start of detailed routing;
-the later stages had not ended when it was written.
+the cause). The detailed route was stopped after five hours and run again
+from the same global route with an iteration cap (commit ``0791345``), and the
+post-route stage ran at commits ``c36b9c4`` and ``c0433a5``, whose changes
+this record gives.
 
 Placement
 =========
@@ -81,22 +83,78 @@ antenna repair placed 5,797 diodes and 164 jumpers in five rounds and left 3
 nets. The floorplan was therefore accepted at global route, and the detailed
 route started.
 
-Detailed route, first iterations
-================================
+Detailed route
+==============
 
-The detailed route had run these iterations in its first hour at 8 threads,
-at a pace close to that of r11 (45,011, then 7,061 at iteration 3):
+The first attempt of the detailed route ran for five hours without an
+iteration cap and was stopped at its 25th iteration, still at 116 markers.
+Iterations 12, 13, 18, 19, 22 and 23 took 25 to 45 minutes each on a few
+stubborn tiles, against one to three minutes for the others:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 45642.       (iteration 0)
-   [INFO DRT-0199]   Number of violations = 27311.       (iteration 1)
-   [INFO DRT-0199]   Number of violations = 27425.       (iteration 2)
-   [INFO DRT-0199]   Number of violations = 6257.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 6257.        (iteration 3)
+   [INFO DRT-0199]   Number of violations = 130.         (iteration 11)
+   [INFO DRT-0199]   Number of violations = 120.         (iteration 12, 35 minutes)
+   [INFO DRT-0199]   Number of violations = 116.         (iterations 20 to 24)
 
-Not yet run
-===========
+The stage now stops after iteration 12 and writes a marker report every four
+iterations (commit 0791345). The stage was run again with that cap on the same
+global route, at 8 threads. It repeated the first run's counts iteration for
+iteration and ended at 120 markers after two hours:
 
-Detailed route, the post-route stage, fill, GDS, the sign-off command, the own
-checks, the flight ECO and the views of r13 had not ended when this record was
-written.
+.. table:: Table 2. Markers of the detailed route by kind
+
+   ===================== ======= ============ ============
+   Kind                  Layer   Iteration 4  Iteration 12
+   ===================== ======= ============ ============
+   Short                 met1    390          3
+   Metal spacing         met1    335          0
+   NS metal              met4    104          104
+   Metal spacing         met2    39           2
+   Short                 met2    33           1
+   Metal spacing         met4    11           10
+   Other                         7            0
+   Total                         919          120
+   ===================== ======= ============ ============
+
+The 104 NS-metal markers stand at x 427.19 to 427.34 um, one at each east pin
+of the two sample banks. The banks' east edge is at x 427.34 um, exactly on a
+met4 track (the third attempt on these pins), so the router runs the access
+wire on that track and overlaps each pin by only 0.15 um, half the met4
+minimum width. In r11 the track lay 0.12 um inside the edge and the wire
+came 0.35 um from the obstructions (spacing markers), so neither position of
+the track gives the router a legal access. The ten met4 spacing markers are
+at the banks' west edges (x 11.2 um), where the tie nets of the unused
+port-1 pins run along the macro 0.23 um from its obstructions. The met1 and
+met2 markers that cost the long iterations lie in one spot at the east core
+edge (x 2,069 to 2,074 um, y 531 to 537 um), among the cells of the first
+derotator lane's gain multiplier.
+
+Post-route legalization
+=======================
+
+The post-route repair resized 377 cells and added 93 buffers and 12 hold
+buffers. Legalizing them among locked cells failed twice:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  _113813_
+   [ERROR DPL-0036] Detailed placement failed.
+   ...
+   [INFO DPL-0035]  wire7607
+   [ERROR DPL-0036] Detailed placement failed.
+
+Both cells stand at the same east-edge spot: ``wire7607`` is a ``buf_12`` for
+a 57-load net at (2,082.42, 527.68) um. Freeing the logic cells within 10, 20
+and 40 um of every changed cell did not find it a site within the 50 um
+limit, so a last pass now allows 150 um (commit c36b9c4). It placed the buffer
+79.2 um away, and 60 unchanged cells moved.
+
+The incremental route of the post-route stage then went from 14,408 markers
+to 117 at iteration 6 and stayed between 112 and 124 up to iteration 53,
+an hour later, when it was stopped. The incremental routes of the stage now
+also stop after iteration 12 (commit ``c0433a5``), and the stage was run
+again.
+

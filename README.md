@@ -23,10 +23,12 @@ with the sample banks' east edges on a met4 track, a clock tree of three levels
 with a delay trim of early branches, and wider post-route repair margins. The
 first placement of that RTL overflowed at the east end (r12), so placement now
 runs in routability mode. Run r13 reached global route with no overflow and
-with the tree at 2.985 to 3.380 ns at ss on placement parasitics; its detailed
-route, sign-off, flight revision and views had not ended when this was
-written. Every miss stands in signoff/pending with its figure and cause, and
-runs/ has the records.
+with the tree at 2.985 to 3.380 ns at ss on placement parasitics. Its detailed
+route ended at 120 markers, 104 of them at the sample banks' east pins, where
+the third placement of the banks' edge against the met4 tracks also leaves the
+router no legal access. Its post-route stage, sign-off, flight revision and
+views had not ended when this was written. Every miss stands in
+signoff/pending with its figure and cause, and runs/ has the records.
 
 ## Targets and results
 
@@ -95,7 +97,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make final` | repair, clock tree, global and detailed route, post-route repair on extracted parasitics, fill, extraction and GDS in build/final/ |
 | `make signoff` | the final stage, `signoff run --record` in both modes, the own checks and a summary in build/checks/, then the flight ECO, its sign-off and checks in build/checks_flight/ and the hand-off views |
 | `make route-budget` | nets across each gap of the macro rows against its free tracks, on `CHECK_DB` |
-| `make eco`, `make eco-changes`, `make handoff-views` | the flight revision, its change count against 3% of instances, the hand-off views of both revisions |
+| `make eco`, `make eco-changes`, `make views` | the flight revision, its change count against 3% of instances, the hand-off views of both revisions (`make views-base`, `make views-flight` for one) |
 | `make check-floorplan` | floorplan and scan targets of the placed database |
 | `make clock-report hold-buffer-area flight-report scan-sim four-state idle-power` | own checks of the targets that the sign-off command does not measure, on `REPORT_STAGE` (default final) |
 | `bash .ci/run` | what CI runs; the test command of the project |
@@ -124,22 +126,35 @@ inputs changed in content.
 The flight revision is the timing ECO eco/flight_eco.tcl on the routed base,
 with its own configuration signoff/capoeira_cr_flight.toml and the change
 count scripts/eco_changes.tcl. `make eco` builds it in build/eco/ and
-`make handoff-views` writes, for each revision, the GDS, LEF abstract,
-Liberty at ss, tt and ff, netlists with and without supply pins, SPEF for each
-corner and the SDC of each mode in build/views/base/ and build/views/flight/.
-The views are built, never committed. The ECO was tried on the r04 database
-only (1,529 changes against an allowance of 2,545); neither it nor the views
-ran on r08, r09, r10 or r11.
+`make views` writes, for each revision, the GDS, LEF abstract, Liberty at ss,
+tt and ff (one corner a session), netlists with and without supply pins, SPEF
+for each corner and the SDC of each mode in build/views/base/ and
+build/views/flight/. The views are built, never committed.
+
+The base views were written from the r11 final database as a trial, in about
+six minutes. The change count passed on the r11 database against itself
+(0 changes) and failed, as it must, on a copy with one flop moved 4.6 um and
+one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran on the r04
+database (1,529 changes against an allowance of 2,545) and, in part, on r11;
+it has not run on a database of the current RTL, and no flight sign-off has
+run yet.
 
 ## Open items
 
 Open items stand in signoff/pending. Known weaknesses:
 
 - The turned sample banks' east pins are reached on a met4 track beside the
-  macro's obstructions. Pin centres on met3 tracks (r10) and the banks 0.80 um
-  east of the core edge (r11) both left markers there: 175 and 98. The third
-  attempt stands the banks' east edges on a met4 track, 0.47 um from the
-  obstructions; it has not been routed yet.
+  macro's obstructions. Three placements of the banks' east edge against the
+  met4 tracks have left markers there: pin centres on met3 tracks (r10, 175),
+  the edge 0.12 um east of a track (r11, 98; 30 faults in the sign-off) and
+  the edge on a track (r13, 104 NS-metal markers, where the wire overlaps
+  each pin by 0.15 um). The router reaches these pins only along the edge.
+- The tie nets of the sample banks' unused port-1 pins run along the banks'
+  west edges, 0.23 um from the obstructions (10 met4 spacing markers in r13).
+- One spot at the east core edge (x 2,069 to 2,074 um, y 531 to 537 um), in the
+  first derotator lane's gain multiplier, holds the router's last met1 and
+  met2 markers and took 25 to 45 minutes an iteration in r13. The post-route
+  repair could place a buffer there only 79 um from its site.
 - The sample banks' capture flops of port 0 are placed by the placer beside
   their loads, not beside the SRAM pins, so each SRAM output drives a string
   of repeaters. A floorplan that fixes them beside the pins stopped at the
