@@ -119,6 +119,10 @@ iteration and ended at 120 markers after two hours:
    Total                         919          120
    ===================== ======= ============ ============
 
+.. figure:: r13_droute.png
+
+   Figure 1. Run r13 after the detailed route (make image IMAGE_STAGE=droute)
+
 The 104 NS-metal markers stand at x 427.19 to 427.34 um, one at each east pin
 of the two sample banks. The banks' east edge is at x 427.34 um, exactly on a
 met4 track (the third attempt on these pins), so the router runs the access
