@@ -162,3 +162,26 @@ an hour later, when it was stopped. The incremental routes of the stage now
 also stop after iteration 12 (commit ``c0433a5``), and the stage was run
 again.
 
+In the second attempt the incremental route again ended near the first
+route's count (112 markers at iteration 12). The first antenna round found
+137 nets and inserted 677 diodes. Its route then stopped on a sample bank's
+pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_sample_bank\[1\].u_ram.u_macro/dout0[4] does not have access point
+   post_route: no access point on g_sample_bank\[1\].u_ram.u_macro, its nets rerouted: 60
+
+Routed again with the bank's 60 nets cleared, the round fell from 6,888
+markers to 751 at iteration 10 and stayed there, against 112 before the
+round. The new markers have not been read yet; the diodes that the round
+placed beside the sample banks' east pins are the first suspect, because the
+bank's pins lost their access in the same round.
+
+Not yet run
+===========
+
+The post-route stage was in its first antenna round when this record was
+written. Fill, GDS, the sign-off command, the own checks, the flight ECO and
+the views of r13 have not run. The figures of Table 2 are the detailed
+route's own markers, not the sign-off's.

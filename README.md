@@ -26,8 +26,9 @@ runs in routability mode. Run r13 reached global route with no overflow and
 with the tree at 2.985 to 3.380 ns at ss on placement parasitics. Its detailed
 route ended at 120 markers, 104 of them at the sample banks' east pins, where
 the third placement of the banks' edge against the met4 tracks also leaves the
-router no legal access. Its post-route stage, sign-off, flight revision and
-views had not ended when this was written. Every miss stands in
+router no legal access. Its post-route stage reached 751 markers after the
+first antenna round (112 before it) and had not ended when this was written;
+its sign-off, flight revision and views have not run. Every miss stands in
 signoff/pending with its figure and cause, and runs/ has the records.
 
 ## Targets and results
