@@ -174,14 +174,18 @@ pin without an access point:
 
 Routed again with the bank's 60 nets cleared, the round fell from 6,888
 markers to 751 at iteration 10 and stayed there, against 112 before the
-round. The new markers have not been read yet; the diodes that the round
-placed beside the sample banks' east pins are the first suspect, because the
-bank's pins lost their access in the same round.
+round. The round's report gives 307 NS-metal markers on met4 at the sample
+banks' east pins (104 before), 334 met1 and 74 met2 shorts and spacing
+markers, most of them in two 100 um tiles of the spine at x 700 to 900 um,
+y 700 to 800 um (215) and at the east-edge spot (106), and 33 met4 spacing
+markers. The second round then found 24 antenna nets. The diodes that the
+first round placed beside the sample banks' east pins and in the dense spine
+tiles have not yet been traced marker by marker.
 
 Not yet run
 ===========
 
-The post-route stage was in its first antenna round when this record was
+The post-route stage was in its second antenna round when this record was
 written. Fill, GDS, the sign-off command, the own checks, the flight ECO and
 the views of r13 have not run. The figures of Table 2 are the detailed
 route's own markers, not the sign-off's.
