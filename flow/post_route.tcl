@@ -291,9 +291,21 @@ proc route_detailed {iterations} {
         set log [utl::teeStringEnd]
         if {!$failed} return
         puts "post_route: detailed route stopped: $message"
-        if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} { error $message }
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} { error $message }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error $message }
+        # On a macro only the stopped pin's net is rerouted. In run r13 the
+        # whole bank's 60 nets were rerouted after the first antenna round and
+        # the route then stalled at 751 markers.
+        if {[[$inst getMaster] isBlock]} {
+            set iterm [$inst findITerm [string map {\\ {}} $pin]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+            set net  [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "post_route: no access point on $name/$pin, net [$net getName] rerouted"
+            continue
+        }
         puts "post_route: no access point on $name, its nets rerouted: [destroy_wires [list $inst]]"
     }
     error "post_route: detailed route failed after four attempts"
