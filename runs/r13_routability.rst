@@ -136,6 +136,38 @@ met2 markers that cost the long iterations lie in one spot at the east core
 edge (x 2,069 to 2,074 um, y 531 to 537 um), among the cells of the first
 derotator lane's gain multiplier.
 
+Clock tree after routing
+========================
+
+The own clock report ran on the detailed route's database with the post-route
+stage's extraction of it. The tree is frozen from here on, apart from flops
+that the post-route repair may resize.
+
+.. code-block:: text
+
+   clock      corner     sinks   min (ns)   max (ns)  skew (ns)     result
+   clk_core   slow        6135      2.863      3.432      0.569       pass
+   clk_reg    slow          58      1.979      2.199      0.220       pass
+   clk_core   fast        6135      1.112      1.350      0.238       pass
+   clk_reg    fast          58      0.766      0.853      0.087       pass
+   clock transition at the sinks: worst 0.214 ns at u_fft.bank_write_data[109]$_DFF_P_/CLK, 0 sinks over 0.9 ns
+
+Table 3 compares the routed tree with that of r11.
+
+.. table:: Table 3. Clock tree at ss after detailed routing
+
+   ================== ============ ============ =========
+   Figure             r11 (final)  r13         Target
+   ================== ============ ============ =========
+   Insertion delay    3.685 ns     3.432 ns     3.5 ns
+   Skew               0.812 ns     0.569 ns     0.7 ns
+   Earliest sink      2.873 ns     2.863 ns
+   ================== ============ ============ =========
+
+Both targets are met at ss with routed parasitics, 68 ps inside the insertion
+delay and 131 ps inside the skew. The latest sink is still in the sample
+intake and the earliest is a soft bank's clock pin.
+
 Post-route legalization
 =======================
 

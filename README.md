@@ -47,8 +47,8 @@ detailed routing.
 | Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.064 ns at ff, +0.291 ns at ss | r11 |
 | Max transition, core nets | 1.2 ns | 38 pins over at ss, worst 1.473 ns; one SRAM output at 31.13 fF against 27.56 fF | r11 |
 | Clock pins at tt (sign-off clocks check) | 150 ps | pass | r11 |
-| Clock skew at ss | 0.7 ns | 0.812 ns (final database, r11); 0.395 ns with placement parasitics (r13) | r11, r13 |
-| Insertion delay at ss | 3.5 ns | 3.685 ns (final database, r11); 3.380 ns with placement parasitics (r13) | r11, r13 |
+| Clock skew at ss | 0.7 ns | 0.812 ns (final database, r11); 0.569 ns after detailed routing (r13) | r11, r13 |
+| Insertion delay at ss | 3.5 ns | 3.685 ns (final database, r11); 3.432 ns after detailed routing (r13) | r11, r13 |
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks | r11 |
 | Hold buffers | under 8% of cell area | 0.093% (535.5 um2) | r11 |
 | Flight ECO workload (finding R3) | within 3% of instances | 338 of 2,675 | r11 |
