@@ -282,9 +282,20 @@ proc route_detailed {} {
         set failed [catch {detailed_route -droute_end_iter $end_iteration -output_drc $eco_dir/drc.rpt -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} return
-        if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} { error $message }
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} { error $message }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error $message }
+        # On a macro only the stopped pin's net is rerouted, as in the base's
+        # post-route stage.
+        if {[[$inst getMaster] isBlock]} {
+            set iterm [$inst findITerm [string map {\\ {}} $pin]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+            set net  [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "flight_eco: no access point on $name/$pin, net [$net getName] rerouted"
+            continue
+        }
         puts "flight_eco: no access point on $name, its nets rerouted: [destroy_wires [list $inst]]"
     }
     error "flight_eco: detailed route failed after four attempts"
