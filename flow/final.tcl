@@ -6,6 +6,100 @@ source flow/setup.tcl
 open_stage post
 
 # ------------------------------------------------------------------------------
+# Macro pin patches
+# ------------------------------------------------------------------------------
+# The router reaches the sample banks' east pins on the met4 track that lies on
+# the banks' edge, so each wire overlaps its pin by half a width, 0.15 um
+# against the layer's 0.3 um, and the router's own check flags the overlap
+# (NS Metal). Each such wire gets a patch of one width from the pin's outer
+# edge to the wire's far side, over the pin's height, which neither widens the
+# track nor reaches past the pin. Only the router's check is read here, on a
+# strip along each macro edge. The check keeps the design that it first read,
+# so the result is left to the sign-off's own routing check.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set strip      [expr {2 * $dbu}]
+set marker_rpt $build_dir/final/pin_markers.rpt
+
+proc macro_edge_markers {report} {
+    global block strip
+    set markers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        foreach edge [list [list [expr {$x1 - $strip}] $y1 [expr {$x1 + $strip}] $y2] \
+                           [list [expr {$x2 - $strip}] $y1 [expr {$x2 + $strip}] $y2] \
+                           [list $x1 [expr {$y1 - $strip}] $x2 [expr {$y1 + $strip}]] \
+                           [list $x1 [expr {$y2 - $strip}] $x2 [expr {$y2 + $strip}]]] {
+            file delete $report
+            drt::check_drc -box $edge -output_file $report -marker_name pin_patches
+            set channel [open $report]
+            set type ""
+            set nets {}
+            while {[gets $channel line] >= 0} {
+                if {[regexp {violation type: (.*)} $line -> type]} { set nets {}; continue }
+                if {[regexp {srcs: (.*)} $line -> sources]} {
+                    set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+                    continue
+                }
+                if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
+                    lappend markers [list $type $layer $nets {*}[lmap value [list $bx1 $by1 $bx2 $by2] {
+                        expr {round($value * [$block getDbUnitsPerMicron])}
+                    }]]
+                }
+            }
+            close $channel
+        }
+    }
+    return [lsort -unique $markers]
+}
+
+set markers [macro_edge_markers $marker_rpt]
+set patched 0
+foreach marker $markers {
+    lassign $marker type layer_name nets mx1 my1 mx2 my2
+    if {$type ne "NS Metal" || [llength $nets] != 1} continue
+    set net   [$block findNet [lindex $nets 0]]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set width [$layer getWidth]
+
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [$iterm getBBox]
+        lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] px1 py1 px2 py2
+        if {$mx1 < $px1 || $mx2 > $px2 || $my1 < $py1 || $my2 > $py2} continue
+        if {$mx2 == $px2 && $mx1 > $px1} {
+            set patch [list [expr {$px2 - $width}] $py1 [expr {$mx1 + $width}] $py2]
+        } elseif {$mx1 == $px1 && $mx2 < $px2} {
+            set patch [list [expr {$mx2 - $width}] $py1 [expr {$px1 + $width}] $py2]
+        } elseif {$my2 == $py2 && $my1 > $py1} {
+            set patch [list $px1 [expr {$py2 - $width}] $px2 [expr {$my1 + $width}]]
+        } elseif {$my1 == $py1 && $my2 < $py2} {
+            set patch [list $px1 [expr {$my2 - $width}] $px2 [expr {$py1 + $width}]]
+        } else {
+            continue
+        }
+        lassign $patch x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+        $encoder end
+        incr patched
+        break
+    }
+}
+puts "final: [llength $markers] router markers along the macro edges, $patched pins patched"
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
