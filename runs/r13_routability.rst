@@ -168,6 +168,42 @@ Both targets are met at ss with routed parasitics, 68 ps inside the insertion
 delay and 131 ps inside the skew. The latest sink is still in the sample
 intake and the earliest is a soft bank's clock pin.
 
+Macro pin patches
+=================
+
+Each NS-metal marker of the detailed route is a wire on the met4 track at the
+sample banks' east edge (x 427.34 um) that ends inside a 0.38 um pin and
+overlaps it by 0.15 um in x, half the layer's width. A trial on the detailed
+route's database added to one such wire a met4 patch of one width from the
+pin's outer edge to the wire's far side, over the pin's height, and ran the
+router's own check on the bank's east edge in a fresh session:
+
+.. table:: Table 4. Router check along the sample banks' east edge, trial patches
+
+   ==================================== ======= ===========================
+   Patch                                Markers Kinds
+   ==================================== ======= ===========================
+   None                                 14      14 NS metal
+   Pin height, x 427.04 to 427.49 um    8       8 NS metal, unpatched pins
+   As above, 0.15 um longer each way    15      7 NS metal, 5 spacing, 2 shorts
+   ==================================== ======= ===========================
+
+The first kind of patch cleared every pin that it covered and added no other
+marker, and the longer one met the neighbouring pin's wire. The final stage
+now adds it for every NS-metal marker of the router's check along each macro
+edge (commit 8d1d38b). On the whole detailed route it patched all 104 pins,
+and a fresh check of the patched database along every macro edge found only
+the 10 met4 spacing markers of the port-1 tie nets at the banks' west edges:
+
+.. code-block:: text
+
+   final: 114 router markers along the macro edges, 104 pins patched
+   AFTER 10 {Metal Spacing met4} 10
+
+In DEF the patch is a ``RECT`` on the net's routing, for example
+``NEW met4 ( 427265 80580 ) RECT ( -225 -190 225 190 )`` on ``net7075``. Its
+GDS and the sign-off's DRC and routing checks on it have not run yet.
+
 Post-route legalization
 =======================
 
