@@ -250,6 +250,55 @@ markers. The second round then found 24 antenna nets. The diodes that the
 first round placed beside the sample banks' east pins and in the dense spine
 tiles have not yet been traced marker by marker.
 
+Post-route stage to the end
+===========================
+
+The stage was stopped at the end of the previous session and run again at
+commit 45cf1d8, where a pin without an access point on a macro reroutes only
+that pin's net. The repair and the first route repeated those of the second
+attempt (483 cells changed, 60 moved, 2,503 nets rerouted, 112 markers). The
+first antenna round found 138 nets and inserted 669 diodes, and its route
+stopped once more on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_sample_bank\[1\].u_ram.u_macro/dout0[4] does not have access point
+   post_route: no access point on g_sample_bank\[1\].u_ram.u_macro/dout0[4], net g_sample_bank\[1\].u_ram.macro_read_data\[4\] rerouted
+
+With that one net rerouted, the round ended at 585 markers instead of 751.
+Table 5 gives the four rounds.
+
+.. table:: Table 5. Antenna rounds of the post-route stage, r13
+
+   ===== ============ ======= =============== =====================
+   Round Antenna nets Diodes  First iteration Markers at the end
+   ===== ============ ======= =============== =====================
+   1     138          669     6,742           585
+   2     24           214     6,801           698
+   3     11           101     not kept        not kept
+   4     4            53      1,229           924
+   ===== ============ ======= =============== =====================
+
+Four nets stay over the antenna ratio, all on SRAM inputs (for example a
+sample bank's ``web0`` at 14,830 against 10,607 on met3). Each round traded
+a few antenna nets for hundreds of routing markers: the diodes and the cells
+that the repair's legalization moves for them land in the densest rows, and
+the route of the changed nets then stalls. Of the 924 markers at the end, 615
+are NS-metal markers at the sample banks' east pins (x 427.19 um, several to
+a pin), which the final stage's patches address. The other 309 are in the
+east-edge spot (114 in the tile at x 2,000 um, y 500 um), along the banks'
+west edges from the port-1 tie nets (60), in the spine at x 700 to 900 um,
+y 500 to 800 um (79), and scattered.
+
+.. code-block:: text
+
+   post_route: after  hold slow worst   0.000 ns,     0 endpoints below zero
+   post_route: after  hold fast worst   0.000 ns,     0 endpoints below zero
+   post_route: after  setup slow worst   0.125 ns
+   post_route: after  max transition over 1.2 ns: 2 pins
+
+The stage took 2 h 25 min at 8 threads, most of it in the antenna rounds.
+
 Not yet run
 ===========
 
