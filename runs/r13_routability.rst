@@ -273,11 +273,13 @@ Table 5 gives the four rounds.
    ===== ============ ======= =============== =====================
    Round Antenna nets Diodes  First iteration Markers at the end
    ===== ============ ======= =============== =====================
-   1     138          669     6,742           585
-   2     24           214     6,801           698
-   3     11           101     not kept        not kept
+   1     138          669     6,742 (1)       585
+   2     24           214     1,893           698
+   3     11           101     1,391           811
    4     4            53      1,229           924
    ===== ============ ======= =============== =====================
+
+(1) 6,801 in the restart after DRT-1231.
 
 Four nets stay over the antenna ratio, all on SRAM inputs (for example a
 sample bank's ``web0`` at 14,830 against 10,607 on met3). Each round traded
