@@ -197,8 +197,10 @@ if {[catch {detailed_placement -max_displacement {50 20}}]} {
             if {[$inst getPlacementStatus] eq "PLACED"} break
         }
     }
+    # The freed cells are not moved off keep-outs again. The base leaves some
+    # repeaters in the macro halos, and in a trial on the r11 base a second
+    # pass carried twelve of them 449 um across a macro row.
     puts "flight_eco: $freed neighbouring cells freed for legalization"
-    clear_blockages
     detailed_placement -max_displacement {50 20}
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }

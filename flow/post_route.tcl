@@ -169,7 +169,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clear_blockages
 # Where a resized cell finds no room among locked neighbours, the logic cells
 # near every changed cell are freed to move locally too, within one 10 um bin
-# and then within two and four. Flops, clock gates and tree cells stay locked.
+# and then within two and four. Flops, clock gates and tree cells stay locked,
+# and the freed cells are not moved off keep-outs, where the base legalized
+# some repeaters on purpose.
 set dbu  [$block getDefUnits]
 set bin  [expr {10 * $dbu}]
 set near {}
@@ -198,13 +200,11 @@ foreach radius {1 2 4} {
         }
     }
     puts "post_route: $freed more neighbouring cells freed within $radius bins"
-    clear_blockages
     set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
 }
 # A last pass lets the freed cells move further. In run r13 a buf_12 of a
 # 57-load net at the east core edge found no site within 50 um.
 if {!$legal} {
-    clear_blockages
     set legal [expr {![catch {detailed_placement -max_displacement {150 60}}]}]
 }
 if {!$legal} { error "post_route: changed cells could not be legalized" }
