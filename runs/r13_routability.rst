@@ -301,10 +301,80 @@ y 500 to 800 um (79), and scattered.
 
 The stage took 2 h 25 min at 8 threads, most of it in the antenna rounds.
 
-Not yet run
-===========
+Final stage and sign-off
+========================
 
-The post-route stage was in its second antenna round when this record was
-written. Fill, GDS, the sign-off command, the own checks, the flight ECO and
-the views of r13 have not run. The figures of Table 2 are the detailed
-route's own markers, not the sign-off's.
+``make final`` at commit 8d1d38b patched the sample banks' east pins, placed
+fill and wrote the GDS:
+
+.. code-block:: text
+
+   final: 113 router markers along the macro edges, 103 pins patched
+
+``signoff run signoff/capoeira_cr.toml -j 7 --record`` then ran on the final
+database (41 minutes) and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL capoeira_cr (not signed off): 23 passed; failed: rtl, slack, clocks; open: routing, antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 6 compares it with the sign-off of r11.
+
+.. table:: Table 6. Sign-off of r13 against r11
+
+   ============================ ======================= ==========================
+   Check                        r11                     r13
+   ============================ ======================= ==========================
+   Setup at ss, func            +0.098 ns               -0.919 ns (7 endpoints)
+   Setup at ss, shift           +1.960 ns               -0.504 ns (5 endpoints)
+   Hold at ff                   +0.064 ns               +0.053 ns
+   Clock pins at tt (150 ps)    pass                    3 pins, worst 168.65 ps
+   Pins over 1.2 ns at ss       38                      186, worst 2.86 ns
+   Pins over their load         1                       6
+   Routing faults               30 met4 spacing         10 met4 spacing
+   Antenna nets                 11                      4
+   DRC, LVS                     pass                    pass
+   rtl check                    46 registers            pass (1)
+   IR drop, VDD                 0.30%                   0.30% (5.45 mV)
+   Power, busy window           84.1 mW                 83.6 mW
+   Mutants, all and control     pass                    96.7% and 80.0%, pass
+   ============================ ======================= ==========================
+
+(1) Every register matches. The check fails only because the pending row of
+r11's 46 registers no longer matches a miss, and the row has been removed.
+
+The routing check finds no fault at the sample banks' east edges, where r11
+had its 30, so the pin patches hold in the sign-off's own read-back and in the
+GDS, whose DRC passed. The 10 faults left are the port-1 tie nets along the
+banks' west edges.
+
+The worst setup path runs from ``u_sequencer.burst_length[1]`` to the twiddle
+table's output register through a chain of small cells at 1.0 to 1.4 ns of
+transition (``a21oi_1`` at 41 fF, ``o2111ai_2`` at 51 fF), and the worst slews
+are at clusters of up to eleven antenna diodes on one net
+(``ANTENNA_1262`` to ``ANTENNA_1272`` at 2.86 ns). The post-route stage
+reported +0.125 ns and 2 pins over 1.2 ns before its antenna rounds, and no
+repair follows them. Its legalization also let freed neighbours move off
+keep-outs a second time (2, 7, 27 and 27 cells), and the setup path's small
+cells may be among them; the moves were not traced. Commit ba3b00b removes
+those passes.
+
+The own checks on the final database:
+
+.. code-block:: text
+
+   clock      corner     sinks   min (ns)   max (ns)  skew (ns)     result
+   clk_core   slow        6135      2.905      3.480      0.575       pass
+   clk_reg    slow          58      2.018      2.244      0.226       pass
+   clk_core   fast        6135      1.128      1.368      0.240       pass
+   clk_reg    fast          58      0.779      0.872      0.094       pass
+   HOLD_BUFFER_AREA PASS     (265.3 um2 of 577,257.4 um2)
+   FLIGHT_REPORT PASS        (no hold endpoint within 20 ps, 134 nets over 0.9 ns)
+   SCAN_SHIFT PASS           (16 chains)
+
+Figure 2 shows the final layout.
+
+.. figure:: r13_final.png
+
+   Figure 2. Final layout of r13
+

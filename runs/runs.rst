@@ -22,7 +22,9 @@ its figures at the slow corner. Each run has a record beside this file.
    r10   1f63fee (8)  GDS, sign-off  -3.934   -20.24     +0.065   0         175   89,267 cells, 577,426 um2
    r11   0222950      GDS, sign-off  +0.098   0          +0.064   0         83    89,158 cells, 574,147 um2 (9)
    r12   50307e4 (10) global route   -19.17   -295.2     not run  3,114     n/a   82,903 cells, 555,862 um2 (11)
-   r13   61c0687 (12) post-route     -0.418   n/a        -0.046   0         120   routing (12)
+   r13   61c0687 (12) GDS, sign-off  -0.919   -2.955     +0.053   0         10    90,030 cells, 577,257 um2 (13)
+   r14   27ce375 (14) flight ECO,    -1.089   -1.116     +0.037   n/a       14    r11 base plus 1,295 changes
+                      sign-off
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -35,12 +37,15 @@ kept. (7) Placement of r08, later stages of this commit. (8) Started at commit
 c9c3026 and resumed after fixes of the post-route stage. (9) DRC is the
 router's marker count after the post-route stage. (10) RTL of commit
 cc10aed, stopped at global route on its overflow; WNS and TNS before the
-stage's repair. (11) After the tree stage, without taps. (12) Detailed route and post-route
-stage at commits 0791345, c36b9c4 and c0433a5. WNS and hold (ff) on the
-extracted detailed route before the post-route repair, DRC as the detailed
-route's markers; the post-route stage was running when the row was written.
-At global route the run stood at -0.08 ns and -0.10 ns.
+stage's repair. (11) After the tree stage, without taps. (12) Detailed route, post-route and final stages at commits 0791345,
+c36b9c4, c0433a5, 45cf1d8 and 8d1d38b. At global route the run stood at -0.08 ns and -0.10 ns.
+(13) WNS, TNS and hold from the
+sign-off command, DRC as the sign-off's routing faults (10); the router's
+own count after the post-route stage was 924, 615 of them NS-metal markers
+that the final stage patches. (14) The flight ECO of commit 27ce375 on the
+final database of r11, signed off with the configuration of commit 0222950;
+hold at ff with 60 ps of uncertainty, DRC as the sign-off's routing faults.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
-ideal clocks, of r03, r07 and r12 with global-route parasitics, of r13 with the post-route stage's extraction, of r04, r08, r09, r10 and r11 from the
-sign-off command on the routed and extracted database.
+ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04 and
+r08 to r14 from the sign-off command on the routed and extracted database.

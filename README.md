@@ -8,59 +8,64 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r11](runs/r11_final.png)
+![Final layout, run r13](runs/r13_final.png)
 
-The design is **not signed off**. The last run through the whole sign-off, r11,
-built commit 0222950 from a clean clone to GDS. Setup and hold passed at every
-corner in both modes, and so did the clocks, grid, IR, LVS, DRC, equivalence and
-gate-level checks. It missed on 30 met4 spacing faults at the turned sample
-banks' east pins, 11 antenna nets at SRAM inputs, 38 pins over 1.2 ns and one
-SRAM output over its load, the rtl check's 46 registers of the freeze RTL, and
-the own clock report's insertion delay (3.685 ns) and skew (0.812 ns) at ss.
+The design is **not signed off**, and release 1.0 has not been made. The last
+sign-off, run r13, built the RTL of commit cc10aed (the first layout of it to
+reach sign-off) to GDS with the flow of commit 8d1d38b and ended SIGNOFF FAIL.
+DRC, LVS, equivalence, IR, power, the gate-level simulations, coverage and
+mutants passed, every register matched the RTL, and the own clock report met
+both tree targets at ss (3.480 ns, 0.575 ns). It missed setup at ss
+(-0.919 ns in func, -0.504 ns in shift), three register clock pins at tt
+(168.65 ps against 150 ps), 186 pins over 1.2 ns, 10 routing faults on the
+sample banks' port-1 tie nets and 4 antenna nets. The setup and slew misses
+come after the post-route stage's antenna rounds, which add up to eleven
+diodes to one net with nothing repaired after them, and its legalization,
+which let freed cells leave keep-outs a second time (fixed in commit ba3b00b,
+not yet run). Run r11 (commit 0222950, freeze RTL) remains the run with setup
+and hold met at every corner.
 
-Runs r12 and r13 build the RTL of commit cc10aed, which mends the rtl check,
-with the sample banks' east edges on a met4 track, a clock tree of three levels
-with a delay trim of early branches, and wider post-route repair margins. The
-first placement of that RTL overflowed at the east end (r12), so placement now
-runs in routability mode. Run r13 reached global route with no overflow and
-with the tree at 2.985 to 3.380 ns at ss on placement parasitics. Its detailed
-route ended at 120 markers, 104 of them at the sample banks' east pins, where
-the third placement of the banks' edge against the met4 tracks also leaves the
-router no legal access. Its post-route stage reached 751 markers after the
-first antenna round (112 before it) and had not ended when this was written;
-its sign-off, flight revision and views have not run. Every miss stands in
-signoff/pending with its figure and cause, and runs/ has the records.
+The flight revision has been built once, as a trial on the r11 base (run
+r14). The ECO stayed within 3% of the instances (1,295 of 2,674) and its
+netlist is equivalent to the base RTL, but its sign-off failed on setup, slew,
+antennas, routing and the frozen check. No flight revision of the current RTL
+and no hand-off views of either revision have been built for the record.
+Every miss stands in signoff/pending with its figure and cause, and runs/ has
+the records.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Figures of r11 come
-from the clean build of commit 0222950 and the sign-off command on it, those
-of r10 from commit 1f63fee, and those of r13 from commit 61c0687 before
-detailed routing.
+Each figure names the run that gave it (runs/runs.rst). Base figures come
+from the sign-off command on run r13 (flow of commit 8d1d38b, RTL of commit
+cc10aed) unless another run is named; r11 is the clean build of commit
+0222950. Flight figures come from run r14, the flight ECO of commit 27ce375
+on the r11 base, signed off with the configuration of commit 0222950.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Flight (trial) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles | r10 bench workload |
-| Size | about 38,000 instances (planned) | 79,520 cells at LANES = 2 (482,369 um2); 89,158 placed with scan, tree, diodes and repair (574,147 um2) | r01, r11 |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.098 ns | r11 |
-| Shift mode, setup at ss | no negative slack | +1.960 ns | r11 |
-| Hold, 40 ps uncertainty | no negative slack at ff and ss | +0.064 ns at ff, +0.291 ns at ss | r11 |
-| Max transition, core nets | 1.2 ns | 38 pins over at ss, worst 1.473 ns; one SRAM output at 31.13 fF against 27.56 fF | r11 |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass | r11 |
-| Clock skew at ss | 0.7 ns | 0.812 ns (final database, r11); 0.569 ns after detailed routing (r13) | r11, r13 |
-| Insertion delay at ss | 3.5 ns | 3.685 ns (final database, r11); 3.432 ns after detailed routing (r13) | r11, r13 |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks | r11 |
-| Hold buffers | under 8% of cell area | 0.093% (535.5 um2) | r11 |
-| Flight ECO workload (finding R3) | within 3% of instances | 338 of 2,675 | r11 |
-| Idle standard-cell power | at most 15% of full load | 12.0% | r04 (not counted since) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% on VDD, 0.29% on VSS | r11 |
-| Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | r11, r12, r13 |
-| Routing | no violation | 30 met4 spacing faults at the sample banks' east pins; LVS clean; 11 antenna nets | r11 |
-| Region density after placement | about 55% | spine 55.7%, east gap 61.9% | r13 |
-| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | r11 |
-| Scan shift through every chain | every chain flushed | pass | r11 |
-| Coverage | 90% lines and branches | pass | r11 sign-off |
-| Mutants | 85% all, 70% control | pass | r11 sign-off |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r13 bench) | same RTL as its base |
+| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,030 placed with scan, tree, diodes and repair (577,257 um2) (r13) | r11 base plus 289 buffers and 427 diodes |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -0.919 ns (r13); +0.098 ns (r11) | -1.089 ns |
+| Shift mode, setup at ss | no negative slack | -0.504 ns (r13); +1.960 ns (r11) | -1.089 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.053 ns at ff, +0.185 ns at ss (r13) | +0.037 ns at ff, +0.272 ns at ss |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 186 pins over at ss, worst 2.86 ns; 6 pins over their load (r13) | 519 pins over at ss, worst 7.01 ns |
+| Clock pins at tt (sign-off clocks check) | 150 ps | 3 of 6,179 over, worst 168.65 ps (r13); pass (r11) | pass, 135 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.575 ns (r13) | not run |
+| Insertion delay at ss, own report | 3.5 ns | 3.480 ns (r13) | not run |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks (r11) | not run |
+| Hold buffers | under 8% of cell area | 0.046% (265.3 um2) (r13) | not run |
+| Flight ECO workload (finding R3) | within 3% of instances | 134 nets over 0.9 ns, no hold endpoint within 20 ps (r13) | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
+| Idle standard-cell power | at most 15% of full load | 12.0% (r04, not counted since) | not run |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r13) | 0.30% (5.47 mV) |
+| Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
+| Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r13) | 14 met4 spacing faults; DRC and LVS clean |
+| Antenna | no violation | 4 nets at SRAM inputs (r13) | 5 nets at SRAM inputs |
+| rtl check | every register matches | pass (r13); 46 registers in r11 | 46 registers (r11 RTL) |
+| Region density after placement | about 55% | spine 55.7%, east gap 61.9% (r13) | as its base |
+| Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
+| Scan shift through every chain | every chain flushed | pass (r13) | not run |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r13 sign-off) | pass |
+| Mutants | 85% all, 70% control | 96.7% and 80.0% (r13 sign-off) | pass |
 
 ## RTL freeze
 
@@ -77,7 +82,8 @@ table registers its own output, and the FFT engine's bank registers are packed
 arrays, so that a fresh synthesis keeps every register and its name. On a
 fresh synthesis of that RTL the rtl check finds no differing register, and the
 model tests, the bench, coverage and mutants pass on it. Run r11 was built from
-the freeze RTL, so its layout still shows the 46.
+the freeze RTL, so its layout still shows the 46. Run r13, the first sign-off
+of a layout of this RTL, found every register matching.
 
 ## Tools
 
@@ -135,23 +141,27 @@ build/views/flight/. The views are built, never committed.
 The base views were written from the r11 final database as a trial, in about
 six minutes. The change count passed on the r11 database against itself
 (0 changes) and failed, as it must, on a copy with one flop moved 4.6 um and
-one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran on the r04
-database (1,529 changes against an allowance of 2,545) and, in part, on r11;
-it has not run on a database of the current RTL, and no flight sign-off has
-run yet.
+one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran to the end
+once, on the r11 base (run r14): 1,295 changed instances against an allowance
+of 2,674, but twelve repeaters moved 443 to 454 um, so the change count
+failed, and the flight sign-off failed on setup, slew, antennas, routing and
+the frozen check. It has not run on a database of the current RTL, and the
+flight views have not been written.
 
 ## Open items
 
 Open items stand in signoff/pending. Known weaknesses:
 
-- The turned sample banks' east pins are reached on a met4 track beside the
-  macro's obstructions. Three placements of the banks' east edge against the
-  met4 tracks have left markers there: pin centres on met3 tracks (r10, 175),
-  the edge 0.12 um east of a track (r11, 98; 30 faults in the sign-off) and
-  the edge on a track (r13, 104 NS-metal markers, where the wire overlaps
-  each pin by 0.15 um). The router reaches these pins only along the edge.
-- The tie nets of the sample banks' unused port-1 pins run along the banks'
-  west edges, 0.23 um from the obstructions (10 met4 spacing markers in r13).
+- The router reaches the turned sample banks' east pins on the met4 track at
+  the banks' edge, and its wire overlaps each pin by half a width. Three
+  placements of that edge missed (r10, r11, r13). The final stage now adds
+  a patch over each such pin (commit 8d1d38b), which left no fault there in
+  the r13 sign-off, and the GDS with the patches passed DRC.
+- The tie nets of the sample banks' unused port-1 pins run the last 1.4 um to
+  each pin on met4 0.23 um from the banks' obstructions, and they hold all 10
+  routing faults of r13. A met4 routing blockage along the banks' west edges
+  between those pins, which would make the router approach each pin at its
+  own height, has not been tried.
 - One spot at the east core edge (x 2,069 to 2,074 um, y 531 to 537 um), in the
   first derotator lane's gain multiplier, holds the router's last met1 and
   met2 markers and took 25 to 45 minutes an iteration in r13. The post-route
@@ -160,19 +170,24 @@ Open items stand in signoff/pending. Known weaknesses:
   their loads, not beside the SRAM pins, so each SRAM output drives a string
   of repeaters. A floorplan that fixes them beside the pins stopped at the
   repair stage's legalization (r11 trial) and was not kept.
-- The clock tree misses 3.5 ns of insertion or 0.7 ns of skew in every routed
-  run so far: four levels reached 3.685 ns and 0.812 ns after routing (r11).
-  The tree of r13, three levels and a trim of early branches by single slower
-  cells, spans 2.985 to 3.380 ns with placement parasitics, and has not been
-  routed to the end yet.
-- The post-route stage's antenna rounds each reroute the whole design's
-  stubborn tiles, which took most of the r11 post-route time.
+- The post-route stage and the flight ECO repair slew and timing before
+  their antenna rounds and not after. Each round adds up to eleven diodes to
+  one SRAM input net, and its legalizer may move them up to 500 sites. In r13 four rounds
+  took the design from +0.125 ns and 2 slew pins to -0.919 ns and 186 pins at
+  sign-off, and the router's markers from 112 to 924. The r14 ECO showed the
+  same. A repair and incremental route after the last round, or fewer
+  diodes by routing the SRAM inputs' last segment on the pin's own layer, is
+  the next step.
+- Until commit ba3b00b both stages moved freed neighbours off keep-outs in a
+  second pass, which carried repeaters across a macro row in r14. The fixed
+  stages have not run yet.
+- The three-level clock tree of r13 meets both tree targets on the final
+  database (3.480 ns, 0.575 ns at ss) but three register clock pins at tt
+  are over 150 ps (168.65 ps, a sample bank's capture flops), which r11 met.
 - The spine and the east gap reach 57 to 62% after placement, over the
   planned 55%, because the read channels and the row gaps hold no logic. The
   routability mode of the placer, which the RTL of commit cc10aed needs to
   route the east end (r12), trades spine density for east-gap density.
-- The RTL change of commit cc10aed for the rtl check has been placed and
-  routed globally (r12, r13) but not yet through the sign-off.
 - Two surviving mutants (a clock gate's test pin inverted, the intake clock
   enable stuck at 1) only add clock edges to idle groups. The sign-off bench
   may not look inside the design, and the mutants are drawn on the RTL without
