@@ -19,6 +19,7 @@ open_stage post
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set strip      [expr {2 * $dbu}]
+file mkdir $build_dir/final
 set marker_rpt $build_dir/final/pin_markers.rpt
 
 proc macro_edge_markers {report} {
