@@ -372,6 +372,56 @@ The own checks on the final database:
    FLIGHT_REPORT PASS        (no hold endpoint within 20 ps, 134 nets over 0.9 ns)
    SCAN_SHIFT PASS           (16 chains)
 
+Second post-route pass (trial)
+==============================
+
+Because the sign-off's misses came after the antenna rounds, a second pass
+of the post-route stage was tried on r13's post-route database, outside
+make, in a build folder of its own: flow/extract.tcl and flow/post_route.tcl
+of commit ba3b00b read that database in place of the detailed route's, and
+flow/final.tcl followed (without the GDS). It took 1 h 16 min and 7 min at 8
+threads.
+
+.. code-block:: text
+
+   post_route: before hold fast worst   0.000 ns,     0 endpoints below zero
+   post_route: before setup slow worst  -0.451 ns
+   post_route: before max transition over 1.2 ns: 175 pins
+   post_route: repair setup slow worst   0.220 ns
+   post_route: repair max transition over 1.2 ns: 2 pins
+   post_route: 113 cells added or resized
+   post_route: 5 unchanged cells moved by legalization
+   post_route: 544 nets rerouted
+
+.. table:: Table 7. Second post-route pass, trial on r13
+
+   ===================== ============ ======= =============== ==================
+   Route                 Antenna nets Diodes  First iteration Markers at the end
+   ===================== ============ ======= =============== ==================
+   After the repair      n/a          n/a     3,746           113
+   Round 1               8            53      943             226
+   Round 2               2            25      697             339
+   Round 3               2            23      647             452
+   ===================== ============ ======= =============== ==================
+
+No antenna net was left after the third round. Of the 452 markers, 412 are
+NS-metal markers at the sample banks' east pins and 40 are met4 spacing
+markers at the banks' west edges, and no met1 or met2 marker is left, the
+east-edge spot included. The final stage patched 103 pins and its own
+report on its extraction gave:
+
+.. code-block:: text
+
+   tns max 0.00
+   wns max 0.00
+   worst slack min 0.06
+
+with 16 pins over 1.2 ns (worst 2.17 ns at ``u_fft.u_butterfly.out_bottom_q[1]``),
+against -0.45 ns and about 180 pins in the same report of the first pass.
+So a repair after the antenna rounds, on parasitics extracted from them,
+recovers what the rounds cost, and its own rounds are small. The stage
+structure that makes this part of ``make`` has not been written.
+
 Figure 2 shows the final layout.
 
 .. figure:: r13_final.png
