@@ -416,8 +416,9 @@ report on its extraction gave:
    wns max 0.00
    worst slack min 0.06
 
-with 16 pins over 1.2 ns (worst 2.17 ns at ``u_fft.u_butterfly.out_bottom_q[1]``),
-against -0.45 ns and about 180 pins in the same report of the first pass.
+with 15 pins over 1.2 ns (worst 2.17 ns at ``u_fft.u_butterfly.out_bottom_q[1]``)
+and one over its load, against -0.45 ns, 175 pins and 4 in the same report of
+the first pass.
 So a repair after the antenna rounds, on parasitics extracted from them,
 recovers what the rounds cost, and its own rounds are small. The stage
 structure that makes this part of ``make`` has not been written.
