@@ -420,8 +420,31 @@ with 15 pins over 1.2 ns (worst 2.17 ns at ``u_fft.u_butterfly.out_bottom_q[1]``
 and one over its load, against -0.45 ns, 175 pins and 4 in the same report of
 the first pass.
 So a repair after the antenna rounds, on parasitics extracted from them,
-recovers what the rounds cost, and its own rounds are small. The stage
-structure that makes this part of ``make`` has not been written.
+recovers most of what the rounds cost, and its own rounds are small.
+
+The sign-off command then ran on the trial's final database with
+``--only slack,electrical,clocks,antenna,routing`` (checkout of commit
+07ca96f, a build folder of its own, 13 minutes). Table 8 gives
+the result beside the first pass.
+
+.. table:: Table 8. Sign-off checks of the second pass, trial on r13
+
+   ========================== ====================== ======================
+   Check                      First pass (r13)       Second pass (trial)
+   ========================== ====================== ======================
+   Setup at ss, func          -0.919 ns, 7 endpoints -0.359 ns, 2 endpoints
+   Setup at ss, shift         -0.504 ns, 5 endpoints -0.079 ns, 1 endpoint
+   Pins over 1.2 ns at ss     186                    31, worst 2.358 ns
+   Pins over their load       6                      2
+   Clock pins at tt (150 ps)  3, worst 168.65 ps     3, worst 168.21 ps
+   Antenna nets               4                      0
+   Routing faults             10                     10
+   ========================== ====================== ======================
+
+The worst setup path is still the twiddle table's output register, and the
+routing faults are the same tie nets. DRC, LVS and the other checks were not
+run on the trial. The stage structure that makes this pass part of ``make``
+has not been written.
 
 Figure 2 shows the final layout.
 

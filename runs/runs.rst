@@ -25,6 +25,10 @@ its figures at the slow corner. Each run has a record beside this file.
    r13   61c0687 (12) GDS, sign-off  -0.919   -2.955     +0.053   0         10    90,030 cells, 577,257 um2 (13)
    r14   27ce375 (14) flight ECO,    -1.089   -1.116     +0.037   n/a       14    r11 base plus 1,295 changes
                       sign-off
+   r15   ba3b00b (15) second post-   -0.359   -0.438     n/a      n/a       10    r13 plus 113 changes and 101
+                      route pass,                                         diodes
+                      partial
+                      sign-off
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -45,6 +49,9 @@ own count after the post-route stage was 924, 615 of them NS-metal markers
 that the final stage patches. (14) The flight ECO of commit 27ce375 on the
 final database of r11, signed off with the configuration of commit 0222950;
 hold at ff with 60 ps of uncertainty, DRC as the sign-off's routing faults.
+(15) A trial recorded in the r13 record: the post-route stage run again on
+r13's post-route database, the final stage of commit 07ca96f, and the
+sign-off's slack, electrical, clocks, antenna and routing checks only.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04 and

@@ -176,9 +176,10 @@ Open items stand in signoff/pending. Known weaknesses:
   took the design from +0.125 ns and 2 slew pins to -0.919 ns and 186 pins at
   sign-off, and the router's markers from 112 to 924. The r14 ECO showed the
   same. A second pass of the post-route stage on r13's result, repairing on
-  parasitics extracted after the rounds, met setup in the flow's own report
-  with 15 pins over 1.2 ns, no antenna net and only NS-metal and tie-net
-  markers (trial in the r13 record). Making that pass a stage of the flow is
+  parasitics extracted after the rounds, took the sign-off's setup to
+  -0.359 ns (func) and -0.079 ns (shift), the pins over 1.2 ns to 31 and the
+  antenna nets to 0, with the same 10 tie-net routing faults (trial r15 in
+  the r13 record). Making that pass a stage of the flow is
   the next step.
 - Until commit ba3b00b both stages moved freed neighbours off keep-outs in a
   second pass, which carried repeaters across a macro row in r14. The fixed
