@@ -157,7 +157,7 @@ Table 3 compares the routed tree with that of r11.
 .. table:: Table 3. Clock tree at ss after detailed routing
 
    ================== ============ ============ =========
-   Figure             r11 (final)  r13         Target
+   Figure             r11 (final)  r13          Target
    ================== ============ ============ =========
    Insertion delay    3.685 ns     3.432 ns     3.5 ns
    Skew               0.812 ns     0.569 ns     0.7 ns

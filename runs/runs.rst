@@ -25,8 +25,8 @@ its figures at the slow corner. Each run has a record beside this file.
    r13   61c0687 (12) GDS, sign-off  -0.919   -2.955     +0.053   0         10    90,030 cells, 577,257 um2 (13)
    r14   27ce375 (14) flight ECO,    -1.089   -1.116     +0.037   n/a       14    r11 base plus 1,295 changes
                       sign-off
-   r15   ba3b00b (15) second post-   -0.359   -0.438     n/a      n/a       10    r13 plus 113 changes and 101
-                      route pass,                                         diodes
+   r15   ba3b00b (15) second post-   -0.359   -0.438     n/a      n/a       10    r13, 113 changes, 101 diodes
+                      route pass,
                       partial
                       sign-off
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
