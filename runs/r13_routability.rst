@@ -371,6 +371,8 @@ The own checks on the final database:
    HOLD_BUFFER_AREA PASS     (265.3 um2 of 577,257.4 um2)
    FLIGHT_REPORT PASS        (no hold endpoint within 20 ps, 134 nets over 0.9 ns)
    SCAN_SHIFT PASS           (16 chains)
+   IDLE_POWER PASS           (idle/busy 10.2%, limit 15%)
+   FOUR_STATE PASS
 
 Second post-route pass (trial)
 ==============================

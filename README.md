@@ -55,7 +55,7 @@ on the r11 base, signed off with the configuration of commit 0222950.
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks (r11) | not run |
 | Hold buffers | under 8% of cell area | 0.046% (265.3 um2) (r13) | not run |
 | Flight ECO workload (finding R3) | within 3% of instances | 134 nets over 0.9 ns, no hold endpoint within 20 ps (r13) | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
-| Idle standard-cell power | at most 15% of full load | 12.0% (r04, not counted since) | not run |
+| Idle standard-cell power | at most 15% of full load | 10.2% (r13) | not run |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r13) | 0.30% (5.47 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
 | Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r13) | 14 met4 spacing faults; DRC and LVS clean |
@@ -64,6 +64,7 @@ on the r11 base, signed off with the configuration of commit 0222950.
 | Region density after placement | about 55% | spine 55.7%, east gap 61.9% (r13) | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
 | Scan shift through every chain | every chain flushed | pass (r13) | not run |
+| Four-state simulation from the all-ones start | no X at the ports or registers | pass (r13) | not run |
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r13 sign-off) | pass |
 | Mutants | 85% all, 70% control | 96.7% and 80.0% (r13 sign-off) | pass |
 
