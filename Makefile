@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post final eco eco-changes \
+.PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post post2 final eco eco-changes \
         check-floorplan route-budget clean image \
         clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state idle-power
 all: final
@@ -122,8 +122,15 @@ post: droute
 	$(call stage,post,flow/extract.tcl flow/post_route.tcl $(SETUP),droute,\
 	    $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/post_route.tcl)
 
-final: post
-	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post,\
+# A second pass repairs what the first pass's new wires and antenna diodes
+# broke, on parasitics extracted again.
+post2: post
+	$(call stage,post2,flow/extract.tcl flow/post_route.tcl flow/post_route2.tcl $(SETUP),post,\
+	    export POST_INPUT=post POST_STAGE=post2 POST_PASS_TCL=flow/post_route2.tcl && \
+	    $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/post_route.tcl)
+
+final: post2
+	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post2,\
 	    $(OPENROAD_RUN) flow/final.tcl && scripts/write_gds.sh)
 
 # ------------------------------------------------------------------------------
@@ -244,7 +251,7 @@ signoff: final
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post final eco views scan checks checks_flight four_state power)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 final eco views scan checks checks_flight four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -4,7 +4,22 @@
 
 source flow/setup.tcl
 
-set post_dir $build_dir/post
+# ------------------------------------------------------------------------------
+# Pass settings
+# ------------------------------------------------------------------------------
+# The first pass starts from the detailed route. A later pass starts from the
+# pass before it, and its own file may change the margins and add steps by
+# defining post_pass_prepare (before the repair) and post_pass_finish (after
+# the antenna rounds).
+set input_stage   [expr {[info exists ::env(POST_INPUT)] ? $::env(POST_INPUT) : "droute"}]
+set post_stage    [expr {[info exists ::env(POST_STAGE)] ? $::env(POST_STAGE) : "post"}]
+set setup_margin  0.1
+set slew_margin   25
+set cap_margin    20
+set antenna_rounds 4
+if {[info exists ::env(POST_PASS_TCL)]} { source $::env(POST_PASS_TCL) }
+
+set post_dir $build_dir/$post_stage
 file mkdir $post_dir
 
 # ------------------------------------------------------------------------------
@@ -16,7 +31,7 @@ file mkdir $post_dir
 # the constraints, so that the port budgets count from the clock arrival on
 # real wires.
 read_libraries
-read_db $build_dir/droute/droute.odb
+read_db $build_dir/$input_stage/$input_stage.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 read_spef $post_dir/routed.spef
@@ -121,6 +136,7 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # The capacities are those of the base's global route, which the incremental
 # route of the touched nets must respect.
+if {[info procs post_pass_prepare] ne ""} { post_pass_prepare }
 remove_fillers
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -136,8 +152,8 @@ global_route -start_incremental
 # antenna diodes took 13 pins just over 1.2 ns here to 38 pins up to 1.47 ns
 # in the sign-off, and a spectrum bank's dout1 to 31 fF against 27.56 fF.
 est::set_parasitics_src placement
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 report_state repair
@@ -323,13 +339,14 @@ route_detailed $end_iteration
 # all on SRAM inputs whose side-area ratio needs more than one, so the stage
 # runs up to four.
 foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![check_antennas -report_file $post_dir/antennas_$round.rpt]} break
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     route_detailed $end_iteration
 }
 check_antennas -report_file $post_dir/antennas.rpt
+if {[info procs post_pass_finish] ne ""} { post_pass_finish }
 
 global_connect
-write_stage post
+write_stage $post_stage
 report_state after
