@@ -138,9 +138,14 @@ final: post2
 # ------------------------------------------------------------------------------
 # Timing ECO on the routed base. It reads the base's sign-off parasitics, so
 # the base sign-off runs first.
+# It runs in two passes with an extraction between them, and it takes the
+# cells that it may change from the flight configuration's except list.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl $(SETUP) $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
-	    $(OPENROAD_RUN) eco/flight_eco.tcl)
+	$(call stage,eco,eco/flight_eco.tcl flow/extract.tcl signoff/capoeira_cr_flight.toml $(SETUP) \
+	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
+	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \
+	    POST_INPUT=eco1 POST_STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && \
+	    ECO_PASS=2 $(OPENROAD_RUN) eco/flight_eco.tcl)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -251,7 +256,7 @@ signoff: final
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 final eco views scan checks checks_flight four_state power)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 final eco1 eco views scan checks checks_flight four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -4,13 +4,20 @@
 
 source flow/setup.tcl
 
+# The ECO runs in two passes. The first repairs on the base's sign-off
+# parasitics and writes eco1/eco1.odb. flow/extract.tcl extracts that
+# database in a session of its own, and the second pass repairs what the
+# first pass's new wires and diodes broke, then writes the flight views.
+set eco_pass  [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set eco_dir   $build_dir/eco
+set pass_dir  [expr {$eco_pass == 1 ? "$build_dir/eco1" : $eco_dir}]
 set base_db   $build_dir/final/final.odb
+set input_db  [expr {$eco_pass == 1 ? $base_db : "$build_dir/eco1/eco1.odb"}]
 set spef_dir  [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) \
                                                          : "$build_dir/signoff/capoeira_cr/parasitics"}]
 set flight_hold_uncertainty 0.060
 set flight_max_transition   0.9
-file mkdir $eco_dir
+file mkdir $eco_dir $pass_dir
 
 # ------------------------------------------------------------------------------
 # Base database and sign-off parasitics
@@ -18,13 +25,18 @@ file mkdir $eco_dir
 # The sign-off extraction of the base is read one corner each, so that the
 # repair sees the slack that sign-off reported.
 read_libraries
-read_db $base_db
+read_db $input_db
 set block [ord::get_db_block]
 
-foreach {scene corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-    set spef $spef_dir/$corner.spef
-    if {![file exists $spef]} { error "flight_eco: $spef does not exist, run the base sign-off first" }
-    read_spef -corner $scene $spef
+if {$eco_pass == 1} {
+    foreach {scene corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+        set spef $spef_dir/$corner.spef
+        if {![file exists $spef]} { error "flight_eco: $spef does not exist, run the base sign-off first" }
+        read_spef -corner $scene $spef
+    }
+} else {
+    source $platform_dir/setRC.tcl
+    read_spef $eco_dir/routed.spef
 }
 
 set ::clock_tree_built 1
@@ -92,6 +104,39 @@ set_dont_use [dict keys $sequential]
 puts "flight_eco: [dict size $clock_nets] clock nets and $clock_cells tree cells dont_touch,\
       [dict size $sequential] sequential masters dont_use"
 
+# Only cells that the flight configuration's except list names may be
+# resized or moved. The rest of the logic, tie cells among it, is dont_touch,
+# and flops are held by their masters and stay locked. Diodes stay open to
+# buffering of their nets, and neither resize nor move.
+set movable {}
+set channel [open signoff/capoeira_cr_flight.toml]
+set in_except 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^except\s*=\s*\[} $line]} { set in_except 1; continue }
+    if {!$in_except} continue
+    if {[regexp {^\s*\]} $line]} break
+    if {[regexp {^\s*"([^"]+)"} $line -> pattern]} { lappend movable $pattern }
+}
+close $channel
+if {![llength $movable]} { error "flight_eco: no except patterns in signoff/capoeira_cr_flight.toml" }
+
+proc may_move {inst} {
+    global movable
+    foreach pattern $movable {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+set held 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+    if {[regexp {__(fill|tapvpwrvgnd|decap|diode)} [$master getName]] || [may_move $inst]} continue
+    $inst setDoNotTouch 1
+    incr held
+}
+puts "flight_eco: pass $eco_pass, except patterns $movable, $held other cells dont_touch"
+
 report_flight before
 
 # ------------------------------------------------------------------------------
@@ -141,6 +186,7 @@ global_route -start_incremental
 # buffers were sized for bare pins, and their routed nets reached 11.8 ns.
 est::set_parasitics_src placement
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
 report_flight repair
@@ -169,7 +215,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repeaters that repair drops on a long wire can land over a macro or in a
 # blocked gap, and are moved toward the spine first.
 clear_blockages
-if {[catch {detailed_placement -max_displacement {50 20}}]} {
+# Each pass moves a cell at most 25 x 10 um, so that the two stay within the
+# local move of 50 x 20 um that the change count allows.
+if {[catch {detailed_placement -max_displacement {25 10}}]} {
     # Where a resized cell finds no room among locked neighbours, the logic
     # cells near every changed cell are freed to move locally too. Flops,
     # clock gates and tree cells stay locked.
@@ -182,7 +230,7 @@ if {[catch {detailed_placement -max_displacement {50 20}}]} {
     }
     set freed 0
     foreach inst $locked {
-        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![may_move $inst]} continue
         lassign [$inst getLocation] x y
         set column [expr {$x / $bin}]
         set row    [expr {$y / $bin}]
@@ -201,7 +249,7 @@ if {[catch {detailed_placement -max_displacement {50 20}}]} {
     # repeaters in the macro halos, and in a trial on the r11 base a second
     # pass carried twelve of them 449 um across a macro row.
     puts "flight_eco: $freed neighbouring cells freed for legalization"
-    detailed_placement -max_displacement {50 20}
+    detailed_placement -max_displacement {25 10}
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -278,10 +326,10 @@ global_route -end_incremental -allow_congestion
 # there and the antenna rounds follow.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 16}]
 proc route_detailed {} {
-    global block eco_dir end_iteration
+    global block pass_dir end_iteration
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter $end_iteration -output_drc $eco_dir/drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -droute_end_iter $end_iteration -output_drc $pass_dir/drc.rpt -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} return
         if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} { error $message }
@@ -311,11 +359,16 @@ route_detailed
 # router refuses its guides (DRT-0352). The clock nets keep their wires and
 # stay frozen, so a diode on one stops the stage (ODB-0373).
 for {set round 1} {$round <= 2} {incr round} {
-    if {![check_antennas -report_file $eco_dir/antennas_$round.rpt]} break
+    if {![check_antennas -report_file $pass_dir/antennas_$round.rpt]} break
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     route_detailed
 }
-check_antennas -report_file $eco_dir/antennas.rpt
+check_antennas -report_file $pass_dir/antennas.rpt
+
+if {$eco_pass == 1} {
+    write_db $pass_dir/eco1.odb
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Fill

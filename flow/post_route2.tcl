@@ -75,6 +75,8 @@ proc post_pass_prepare {} {
         set start_slew   [sinks_slew $pins]
         set start_arrival [sinks_arrival $pins min]
         set chosen $start_master
+        set frozen [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         foreach name $leaf_masters {
             $inst swapMaster [[ord::get_db] findMaster $name]
             if {[sinks_slew $pins] <= $leaf_slew_target && [sinks_arrival $pins min] >= $earliest} {
@@ -83,6 +85,7 @@ proc post_pass_prepare {} {
             }
         }
         $inst swapMaster $chosen
+        $inst setDoNotTouch $frozen
         puts [format "post_route: clock leaf %s %s -> %s, sinks %.3f -> %.3f ns, arrival %.3f -> %.3f ns (earliest sink %.3f)" \
                   [$inst getName] [$start_master getName] [$chosen getName] $start_slew [sinks_slew $pins] \
                   $start_arrival [sinks_arrival $pins min] $earliest]
