@@ -39,6 +39,7 @@ proc sinks_slew {pins} {
 }
 
 proc sinks_arrival {pins which} {
+    sta::find_timing_cmd 0
     set value [expr {$which eq "min" ? 1e9 : 0.0}]
     foreach pin $pins {
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
