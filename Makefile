@@ -123,11 +123,13 @@ post: droute
 	    $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/post_route.tcl)
 
 # A second pass repairs what the first pass's new wires and antenna diodes
-# broke, on parasitics extracted again.
+# broke, on parasitics extracted again with the sign-off's corner rules.
 post2: post
-	$(call stage,post2,flow/extract.tcl flow/post_route.tcl flow/post_route2.tcl $(SETUP),post,\
+	$(call stage,post2,flow/extract_corner.tcl flow/post_route.tcl flow/post_route2.tcl $(SETUP),post,\
 	    export POST_INPUT=post POST_STAGE=post2 POST_PASS_TCL=flow/post_route2.tcl && \
-	    $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/post_route.tcl)
+	    EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    $(OPENROAD_RUN) flow/post_route.tcl)
 
 final: post2
 	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post2,\
@@ -141,10 +143,12 @@ final: post2
 # It runs in two passes with an extraction between them, and it takes the
 # cells that it may change from the flight configuration's except list.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl flow/extract.tcl signoff/capoeira_cr_flight.toml $(SETUP) \
+	$(call stage,eco,eco/flight_eco.tcl flow/extract_corner.tcl signoff/capoeira_cr_flight.toml $(SETUP) \
 	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
+	    export POST_INPUT=eco1 POST_STAGE=eco && \
 	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \
-	    POST_INPUT=eco1 POST_STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && \
+	    EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
 	    ECO_PASS=2 $(OPENROAD_RUN) eco/flight_eco.tcl)
 
 # ------------------------------------------------------------------------------

@@ -5,9 +5,10 @@
 source flow/setup.tcl
 
 # The ECO runs in two passes. The first repairs on the base's sign-off
-# parasitics and writes eco1/eco1.odb. flow/extract.tcl extracts that
-# database in a session of its own, and the second pass repairs what the
-# first pass's new wires and diodes broke, then writes the flight views.
+# parasitics and writes eco1/eco1.odb. flow/extract_corner.tcl extracts that
+# database at each corner in sessions of its own, and the second pass
+# repairs what the first pass's new wires and diodes broke, then writes the
+# flight views.
 set eco_pass  [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set eco_dir   $build_dir/eco
 set pass_dir  [expr {$eco_pass == 1 ? "$build_dir/eco1" : $eco_dir}]
@@ -36,7 +37,8 @@ if {$eco_pass == 1} {
     }
 } else {
     source $platform_dir/setRC.tcl
-    read_spef $eco_dir/routed.spef
+    read_spef -corner slow $eco_dir/routed.spef
+    read_spef -corner fast $eco_dir/routed_min.spef
 }
 
 set ::clock_tree_built 1

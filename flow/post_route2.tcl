@@ -7,6 +7,13 @@
 # the router had led round a congested part of the spine.
 set setup_margin 0.2
 
+# flow/extract_corner.tcl wrote the slow corner's parasitics where both
+# corners read them, and the fast corner's apart.
+proc read_fast_parasitics {} {
+    global post_dir
+    read_spef -corner fast $post_dir/routed_min.spef
+}
+
 # ------------------------------------------------------------------------------
 # Clock leaves
 # ------------------------------------------------------------------------------
@@ -52,6 +59,7 @@ proc sinks_arrival {pins which} {
 
 proc post_pass_prepare {} {
     global block clock_nets leaf_slew_limit leaf_slew_target leaf_masters
+    read_fast_parasitics
 
     set leaves {}
     set core_pins {}
