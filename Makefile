@@ -139,11 +139,10 @@ final: post2
 # Flight revision
 # ------------------------------------------------------------------------------
 # Timing ECO on the routed base. It reads the base's sign-off parasitics, so
-# the base sign-off runs first.
-# It runs in two passes with an extraction between them, and it takes the
-# cells that it may change from the flight configuration's except list.
+# the base sign-off runs first. It runs in two passes with an extraction
+# between them.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl flow/extract_corner.tcl signoff/capoeira_cr_flight.toml $(SETUP) \
+	$(call stage,eco,eco/flight_eco.tcl flow/extract_corner.tcl $(SETUP) \
 	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
 	    export POST_INPUT=eco1 POST_STAGE=eco && \
 	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \

@@ -106,21 +106,12 @@ set_dont_use [dict keys $sequential]
 puts "flight_eco: [dict size $clock_nets] clock nets and $clock_cells tree cells dont_touch,\
       [dict size $sequential] sequential masters dont_use"
 
-# Only cells that the flight configuration's except list names may be
-# resized or moved. The rest of the logic, tie cells among it, is dont_touch,
-# and flops are held by their masters and stay locked. Diodes stay open to
-# buffering of their nets, and neither resize nor move.
-set movable {}
-set channel [open signoff/capoeira_cr_flight.toml]
-set in_except 0
-while {[gets $channel line] >= 0} {
-    if {[regexp {^except\s*=\s*\[} $line]} { set in_except 1; continue }
-    if {!$in_except} continue
-    if {[regexp {^\s*\]} $line]} break
-    if {[regexp {^\s*"([^"]+)"} $line -> pattern]} { lappend movable $pattern }
-}
-close $channel
-if {![llength $movable]} { error "flight_eco: no except patterns in signoff/capoeira_cr_flight.toml" }
+# Legalization frees only the buffers and gates that repair makes or sizes,
+# so that tie cells, diodes and the port buffers keep their places. The
+# flight configuration's except list names the kinds that a run changed.
+# Marking the other cells dont_touch is no way to hold them, because repair
+# then stops on the first net that needs a buffer before one (RSZ-3006).
+set movable {_*_ place* wire* load_slew* hold* rebuffer* split*}
 
 proc may_move {inst} {
     global movable
@@ -129,15 +120,6 @@ proc may_move {inst} {
     }
     return 0
 }
-set held 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
-    if {[regexp {__(fill|tapvpwrvgnd|decap|diode)} [$master getName]] || [may_move $inst]} continue
-    $inst setDoNotTouch 1
-    incr held
-}
-puts "flight_eco: pass $eco_pass, except patterns $movable, $held other cells dont_touch"
 
 report_flight before
 
