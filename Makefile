@@ -26,7 +26,7 @@ ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
 .PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post post2 final eco eco-changes \
         check-floorplan route-budget clean image \
-        clock-report hold-buffer-area flight-report power-sources signoff scan-sim four-state idle-power
+        clock-report hold-buffer-area flight-report power-sources signoff signoff-base signoff-flight scan-sim four-state idle-power
 all: final
 
 # ------------------------------------------------------------------------------
@@ -240,14 +240,17 @@ FLIGHT_CHECKS = $(BUILD_DIR)/checks_flight
 FLIGHT_LOGS   = $(addprefix $(FLIGHT_CHECKS)/,clock_report_slow.log clock_report_fast.log hold_buffer_area.log \
                 idle_power.log eco_changes.log)
 
-signoff: final
-	@mkdir -p $(CHECKS) $(FLIGHT_CHECKS)
+signoff-base: final
+	@mkdir -p $(CHECKS)
 	-signoff run signoff/capoeira_cr.toml -j 8 --record 2>&1 | tee $(CHECKS)/signoff.log
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS) REPORT_STAGE=final
 	-$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/final/final.odb 2>&1 | tee $(CHECKS)/check_floorplan.log
 	-$(MAKE) --no-print-directory route-budget CHECK_DB=$(BUILD_DIR)/final/final.odb
 	-python3 scripts/run_summary.py $(BUILD_DIR)/signoff/capoeira_cr/report.json $(OWN_LOGS) \
 	    | tee $(CHECKS)/summary.txt
+
+signoff-flight: signoff-base
+	@mkdir -p $(FLIGHT_CHECKS)
 	-$(MAKE) --no-print-directory eco
 	-signoff run signoff/capoeira_cr_flight.toml -j 8 --record --out $(BUILD_DIR)/signoff/capoeira_cr_flight \
 	    2>&1 | tee $(FLIGHT_CHECKS)/signoff.log
@@ -255,6 +258,8 @@ signoff: final
 	    REPORT_STAGE=eco CHECKS=$(FLIGHT_CHECKS)
 	-python3 scripts/run_summary.py $(BUILD_DIR)/signoff/capoeira_cr_flight/report.json $(FLIGHT_LOGS) \
 	    | tee $(FLIGHT_CHECKS)/summary.txt
+
+signoff: signoff-flight
 	-$(MAKE) --no-print-directory -k views
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
