@@ -107,3 +107,81 @@ proc post_pass_prepare {} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Pins on the die-side edges of the macros
+# ------------------------------------------------------------------------------
+# The sample banks stand flush with the core's west edge, and the tie nets of
+# their unused port-1 pins (clk1, addr1[0], addr1[1]) reach those pins from
+# the die margin. The router ran each last stretch on the met4 track just
+# inside the bank's edge, 0.23 um from the bank's obstruction against the
+# layer's 0.3 um, and r13 signed off with ten such faults. Blocking met4
+# alone moved the last stretch to met3, 0.19 um from the met3 obstruction
+# (trial on the r13 database). Here the strip from such an edge to the pins'
+# depth is blocked on met2 and met3, and on met4 except along each pin's own
+# row, so that every wire enters its pin on met4 straight from the margin.
+# The nets are routed again and the blockages are removed.
+set outer_margin [expr {15 * [[ord::get_db_block] getDefUnits]}]
+
+proc outer_pin_reroute {} {
+    global block outer_margin
+    set tech  [ord::get_db_tech]
+    set met4  [$tech findLayer met4]
+    set space [expr {[$met4 getSpacing] + [$met4 getWidth] / 2}]
+    set die   [$block getDieArea]
+    set blockages {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set west [expr {[$box xMin] - [$die xMin] < $outer_margin}]
+        set east [expr {[$die xMax] - [$box xMax] < $outer_margin}]
+        if {!$west && !$east} continue
+        set rows {}
+        set depth 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            if {!(($west && $x - [$box xMin] < 2000) || ($east && [$box xMax] - $x < 2000))} continue
+            set bbox [$iterm getBBox]
+            lappend rows [list [$bbox yMin] [$bbox yMax]]
+            set depth [expr {max($depth, [$bbox xMax] - [$bbox xMin])}]
+            dict set nets [$net getName] $net
+        }
+        if {![llength $rows]} continue
+        set x1 [expr {$west ? [$box xMin] : [$box xMax] - $depth}]
+        set x2 [expr {$west ? [$box xMin] + $depth : [$box xMax]}]
+        set y [$box yMin]
+        foreach row [lsort -integer -index 0 $rows] {
+            lassign $row low high
+            if {$low - $space > $y} {
+                lappend blockages [odb::dbObstruction_create $block $met4 $x1 $y $x2 [expr {$low - $space}]]
+            }
+            set y [expr {$high + $space}]
+        }
+        if {$y < [$box yMax]} {
+            lappend blockages [odb::dbObstruction_create $block $met4 $x1 $y $x2 [$box yMax]]
+        }
+        foreach name {met2 met3} {
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $name] $x1 [$box yMin] $x2 [$box yMax]]
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "post_route: [dict size $nets] nets on the die-side macro edges rerouted past [llength $blockages] blockages"
+    if {![dict size $nets]} return
+    set failed [catch {route_detailed $::end_iteration} message]
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    if {$failed} {
+        puts "post_route: route past the blockages stopped ($message), routed again without them"
+        route_detailed $::end_iteration
+    }
+}
+
+proc post_pass_finish {} {
+    outer_pin_reroute
+}
