@@ -121,10 +121,11 @@ proc post_pass_prepare {} {
 # depth is blocked on met2 and met3, and on met4 except along each pin's own
 # row, so that every wire enters its pin on met4 straight from the margin.
 # The nets are routed again and the blockages are removed.
-set outer_margin [expr {15 * [[ord::get_db_block] getDefUnits]}]
+set outer_margin 15.0
 
 proc outer_pin_reroute {} {
     global block outer_margin
+    set margin [expr {round($outer_margin * [$block getDefUnits])}]
     set tech  [ord::get_db_tech]
     set met4  [$tech findLayer met4]
     set space [expr {[$met4 getSpacing] + [$met4 getWidth] / 2}]
@@ -134,8 +135,8 @@ proc outer_pin_reroute {} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set west [expr {[$box xMin] - [$die xMin] < $outer_margin}]
-        set east [expr {[$die xMax] - [$box xMax] < $outer_margin}]
+        set west [expr {[$box xMin] - [$die xMin] < $margin}]
+        set east [expr {[$die xMax] - [$box xMax] < $margin}]
         if {!$west && !$east} continue
         set rows {}
         set depth 0
