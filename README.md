@@ -102,8 +102,9 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/make_cases.py` | writes tests/cases/*.mem from the model (`--check` compares) |
 | `signoff run signoff/capoeira_cr.toml --only lock,design,bench` | testbench, 12 runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement |
-| `make final` | repair, clock tree, global and detailed route, post-route repair on extracted parasitics, fill, extraction and GDS in build/final/ |
-| `make signoff` | the final stage, `signoff run --record` in both modes, the own checks and a summary in build/checks/, then the flight ECO, its sign-off and checks in build/checks_flight/ and the hand-off views |
+| `make final` | repair, clock tree, global and detailed route, two post-route repair passes on extracted parasitics (the second on the kit's corner rules), fill, extraction and GDS in build/final/ |
+| `make signoff-base` | the final stage, `signoff run --record` in both modes, the own checks and a summary in build/checks/ |
+| `make signoff` | `signoff-base`, then the flight ECO, its sign-off and checks in build/checks_flight/ (`make signoff-flight`), and the hand-off views |
 | `make route-budget` | nets across each gap of the macro rows against its free tracks, on `CHECK_DB` |
 | `make eco`, `make eco-changes`, `make views` | the flight revision, its change count against 3% of instances, the hand-off views of both revisions (`make views-base`, `make views-flight` for one) |
 | `make check-floorplan` | floorplan and scan targets of the placed database |
