@@ -199,42 +199,49 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repeaters that repair drops on a long wire can land over a macro or in a
 # blocked gap, and are moved toward the spine first.
 clear_blockages
-# Each pass moves a cell at most 25 x 10 um, so that the two stay within the
-# local move of 50 x 20 um that the change count allows.
-if {[catch {detailed_placement -max_displacement {25 10}}]} {
-    # Where a resized cell finds no room among locked neighbours, the logic
-    # cells near every changed cell are freed to move locally too. Flops,
-    # clock gates and tree cells stay locked.
-    set dbu  [$block getDefUnits]
-    set bin  [expr {10 * $dbu}]
-    set near {}
-    foreach inst $changed {
-        lassign [$inst getLocation] x y
-        dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
-    }
+# Each pass moves a cell at most 25 x 10 um where it can, so that the two
+# stay within the local move of 50 x 20 um that the change count allows.
+# Where a resized cell finds no room among locked neighbours, the movable
+# cells near every changed cell are freed to move locally too, within one
+# 10 um bin and then within two and four. Flops, clock gates and tree cells
+# stay locked, and the freed cells are not moved off keep-outs, where the
+# base leaves some repeaters in the macro halos.
+set dbu  [$block getDefUnits]
+set bin  [expr {10 * $dbu}]
+set near {}
+foreach inst $changed {
+    lassign [$inst getLocation] x y
+    dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
+}
+set legal [expr {![catch {detailed_placement -max_displacement {25 10}}]}]
+foreach radius {1 2 4} {
+    if {$legal} break
     set freed 0
     foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "PLACED"} continue
         if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![may_move $inst]} continue
         lassign [$inst getLocation] x y
         set column [expr {$x / $bin}]
         set row    [expr {$y / $bin}]
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
+        for {set dx -$radius} {$dx <= $radius && [$inst getPlacementStatus] ne "PLACED"} {incr dx} {
+            for {set dy -$radius} {$dy <= $radius} {incr dy} {
                 if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} {
                     $inst setPlacementStatus PLACED
                     incr freed
                     break
                 }
             }
-            if {[$inst getPlacementStatus] eq "PLACED"} break
         }
     }
-    # The freed cells are not moved off keep-outs again. The base leaves some
-    # repeaters in the macro halos, and in a trial on the r11 base a second
-    # pass carried twelve of them 449 um across a macro row.
-    puts "flight_eco: $freed neighbouring cells freed for legalization"
-    detailed_placement -max_displacement {25 10}
+    puts "flight_eco: $freed more neighbouring cells freed within $radius bins"
+    set legal [expr {![catch {detailed_placement -max_displacement {25 10}}]}]
 }
+# A last try takes the whole local move in one pass. In the trial on the r15
+# base, seven cells of a dense patch found no site within 25 x 10 um.
+if {!$legal} {
+    set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
+}
+if {!$legal} { error "flight_eco: changed cells could not be legalized" }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
