@@ -238,8 +238,57 @@ foreach radius {1 2 4} {
 }
 # A last try takes the whole local move in one pass. In the trial on the r15
 # base, seven cells of a dense patch found no site within 25 x 10 um.
-if {!$legal} {
+proc legalize_local {} {
+    utl::teeStringBegin
     set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
+    set log [utl::teeStringEnd]
+    return [list $legal [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]]
+}
+lassign [legalize_local] legal failed
+
+# A changed cell that finds no site within the local move gives its change
+# up. A resized cell takes its base master and place back, and a new buffer
+# is taken out, its loads joined to its input net again. In the trial on the
+# r15 base three upsized gates of one dense patch found no site within
+# 50 x 20 um.
+if {!$legal} {
+    set given_up {}
+    foreach {line name} $failed {
+        dict set given_up $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[dict exists $start_cells $name]} {
+            lassign [dict get $start_cells $name] master x y orient
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            puts "flight_eco: $name kept at its base size $master"
+            continue
+        }
+        set input_pin  [$inst findITerm A]
+        set output_pin [$inst findITerm X]
+        if {$input_pin eq "NULL" || $output_pin eq "NULL"} { error "flight_eco: $name is no buffer and cannot be taken out" }
+        set input  [$input_pin getNet]
+        set output [$output_pin getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        foreach bterm [$output getBTerms] { $bterm disconnect; $bterm connect $input }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        puts "flight_eco: buffer $name taken out"
+    }
+    set kept {}
+    foreach inst $changed name [dict keys $changed_names] {
+        if {![dict exists $given_up $name]} { lappend kept $inst }
+    }
+    set changed $kept
+    set changed_names [dict remove $changed_names {*}[dict keys $given_up]]
+    lassign [legalize_local] legal failed
 }
 if {!$legal} { error "flight_eco: changed cells could not be legalized" }
 foreach inst $locked { $inst setPlacementStatus PLACED }
