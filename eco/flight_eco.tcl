@@ -246,13 +246,13 @@ proc legalize_local {} {
 }
 lassign [legalize_local] legal failed
 
-# A changed cell that finds no site within the local move gives its change
-# up. A resized cell takes its base master and place back, and a new buffer
-# is taken out, its loads joined to its input net again. In the trial on the
-# r15 base three upsized gates of one dense patch found no site within
-# 50 x 20 um.
-if {!$legal} {
-    set given_up {}
+# A cell that finds no site within the local move gives its change up, for
+# up to six rounds. A resized or freed cell takes its base master and place
+# back, locked, and a new buffer is taken out, its loads joined to its input
+# net again. In the trials on the r15 base one dense patch left two to four
+# cells without a site each time, others in turn as cells went back.
+set given_up {}
+for {set round 1} {!$legal && $round <= 6} {incr round} {
     foreach {line name} $failed {
         dict set given_up $name 1
         set inst [$block findInst $name]
@@ -291,6 +291,7 @@ if {!$legal} {
     lassign [legalize_local] legal failed
 }
 if {!$legal} { error "flight_eco: changed cells could not be legalized" }
+puts "flight_eco: [dict size $given_up] cells kept or taken back to the base for legalization"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
