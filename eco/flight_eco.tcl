@@ -246,14 +246,35 @@ proc legalize_local {} {
 }
 lassign [legalize_local] legal failed
 
-# A cell that finds no site within the local move gives its change up, for
-# up to six rounds. A resized or freed cell takes its base master and place
-# back, locked, and a new buffer is taken out, its loads joined to its input
-# net again. In the trials on the r15 base one dense patch left two to four
-# cells without a site each time, others in turn as cells went back.
+# A cell that finds no site within the local move gives its change up, and
+# so does every changed or freed cell within two bins of it, for up to six
+# rounds. A resized or freed cell takes its base master and place back,
+# locked, and a new buffer is taken out, its loads joined to its input net
+# again. In the trials on the r15 base the full patch at the east core edge
+# (x 2,067 to 2,100 um, y 525 to 541 um) left one to four cells without a
+# site in each of six rounds when only the failing cells went back.
 set given_up {}
 for {set round 1} {!$legal && $round <= 6} {incr round} {
+    set patch {}
     foreach {line name} $failed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        for {set dx -2} {$dx <= 2} {incr dx} {
+            for {set dy -2} {$dy <= 2} {incr dy} {
+                dict set patch [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}] 1
+            }
+        }
+    }
+    foreach inst [concat $changed $locked] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        if {[dict exists $patch [expr {$x / $bin}],[expr {$y / $bin}]]} {
+            lappend failed [$inst getName] [$inst getName]
+        }
+    }
+    foreach {line name} [lsort -unique -stride 2 $failed] {
+        if {[dict exists $given_up $name]} continue
         dict set given_up $name 1
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
