@@ -8,65 +8,64 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r13](runs/r13_final.png)
+![Final layout, run r16](runs/r16_final.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The last
-sign-off, run r13, built the RTL of commit cc10aed (the first layout of it to
-reach sign-off) to GDS with the flow of commit 8d1d38b and ended SIGNOFF FAIL.
-DRC, LVS, equivalence, IR, power, the gate-level simulations, coverage and
-mutants passed, every register matched the RTL, and the own clock report met
-both tree targets at ss (3.480 ns, 0.575 ns). It missed setup at ss
-(-0.919 ns in func, -0.504 ns in shift), three register clock pins at tt
-(168.65 ps against 150 ps), 186 pins over 1.2 ns, 10 routing faults on the
-sample banks' port-1 tie nets and 4 antenna nets. The setup and slew misses
-come after the post-route stage's antenna rounds, which add up to eleven
-diodes to one net with nothing repaired after them, and its legalization,
-which let freed cells leave keep-outs a second time (fixed in commit ba3b00b,
-not yet run). Run r11 (commit 0222950, freeze RTL) remains the run with setup
-and hold met at every corner.
+sign-off, run r16, built the RTL of commit cc10aed from the detailed route of
+r13 through two post-route repair passes, the second on parasitics extracted
+with the kit's corner rules, and ended SIGNOFF FAIL at commit 586d553. DRC,
+LVS, equivalence, the rtl check, IR, power, the clocks check at tt, antennas,
+the gate-level simulations, coverage and mutants passed, and every own check
+that finished passed. It missed setup at ss by 0.585 ns on one register-port
+read path under the 10 ns crossing bound, in both modes, and left 38 pins
+over 1.2 ns and 5 over their load, most on nets that the second pass's
+antenna rounds gave diodes after its repair, and the 10 routing faults on the
+sample banks' port-1 tie nets. Run r11 (commit 0222950, freeze RTL) remains
+the only run with setup and hold met at every corner.
 
 The flight revision has been built once, as a trial on the r11 base (run
-r14). The ECO stayed within 3% of the instances (1,295 of 2,674) and its
-netlist is equivalent to the base RTL, but its sign-off failed on setup, slew,
-antennas, routing and the frozen check. No flight revision of the current RTL
-and no hand-off views of either revision have been built for the record.
-Every miss stands in signoff/pending with its figure and cause, and runs/ has
-the records.
+r14), and its sign-off failed on setup, slew, antennas, routing and the
+frozen check. The ECO has since been rewritten as two passes (run r17, trials
+on the r15 base that have not yet reached the route's end). No flight
+revision of the current RTL and no hand-off views of either revision have
+been built for the record. Every miss stands in signoff/pending with its
+figure and cause, and runs/ has the records.
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Base figures come
-from the sign-off command on run r13 (flow of commit 8d1d38b, RTL of commit
-cc10aed) unless another run is named; r11 is the clean build of commit
-0222950. Flight figures come from run r14, the flight ECO of commit 27ce375
-on the r11 base, signed off with the configuration of commit 0222950.
+from the sign-off command and the own checks on run r16 (flow of commits
+f835068 to 586d553, RTL of commit cc10aed) unless another run is named; r11
+is the clean build of commit 0222950. Flight figures come from run r14, the
+flight ECO of commit 27ce375 on the r11 base, signed off with the
+configuration of commit 0222950.
 
 | Target | Specification | Base | Flight (trial) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r13 bench) | same RTL as its base |
-| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,030 placed with scan, tree, diodes and repair (577,257 um2) (r13) | r11 base plus 289 buffers and 427 diodes |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -0.919 ns (r13); +0.098 ns (r11) | -1.089 ns |
-| Shift mode, setup at ss | no negative slack | -0.504 ns (r13); +1.960 ns (r11) | -1.089 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.053 ns at ff, +0.185 ns at ss (r13) | +0.037 ns at ff, +0.272 ns at ss |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 186 pins over at ss, worst 2.86 ns; 6 pins over their load (r13) | 519 pins over at ss, worst 7.01 ns |
-| Clock pins at tt (sign-off clocks check) | 150 ps | 3 of 6,179 over, worst 168.65 ps (r13); pass (r11) | pass, 135 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.575 ns (r13) | not run |
-| Insertion delay at ss, own report | 3.5 ns | 3.480 ns (r13) | not run |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.213 ns worst at the sinks (r11) | not run |
-| Hold buffers | under 8% of cell area | 0.046% (265.3 um2) (r13) | not run |
-| Flight ECO workload (finding R3) | within 3% of instances | 134 nets over 0.9 ns, no hold endpoint within 20 ps (r13) | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r16 bench) | same RTL as its base |
+| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,184 placed with scan, tree, diodes and repair (578,905 um2) (r16) | r11 base plus 289 buffers and 427 diodes |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -0.585 ns, 1 endpoint (r16); -0.919 ns (r13); +0.098 ns (r11) | -1.089 ns |
+| Shift mode, setup at ss | no negative slack | -0.585 ns, the same endpoint (r16); +1.960 ns (r11) | -1.089 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.053 ns at ff, +0.234 ns at ss (r16) | +0.037 ns at ff, +0.272 ns at ss |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 38 pins over at ss, worst 2.538 ns; 5 pins over their load (r16); 186 pins in r13 | 519 pins over at ss, worst 7.01 ns |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass (r16); 3 of 6,179 over in r13 | pass, 135 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.589 ns (r16) | not run |
+| Insertion delay at ss, own report | 3.5 ns | 3.468 ns (r16) | not run |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r16) | not run |
+| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r16) | not run |
+| Flight ECO workload (finding R3) | within 3% of instances | 45 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps (r16); 586 pins over 0.9 ns on the sign-off's parasitics of r15 | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
 | Idle standard-cell power | at most 15% of full load | 10.2% (r13) | not run |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r13) | 0.30% (5.47 mV) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r16) | 0.30% (5.47 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r13) | 14 met4 spacing faults; DRC and LVS clean |
-| Antenna | no violation | 4 nets at SRAM inputs (r13) | 5 nets at SRAM inputs |
-| rtl check | every register matches | pass (r13); 46 registers in r11 | 46 registers (r11 RTL) |
+| Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r16) | 14 met4 spacing faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r16); 4 in r13 | 5 nets at SRAM inputs |
+| rtl check | every register matches | pass (r16, r13); 46 registers in r11 | 46 registers (r11 RTL) |
 | Region density after placement | about 55% | spine 55.7%, east gap 61.9% (r13) | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass (r13) | not run |
-| Four-state gate-level simulation (own check) | passes | pass (r13) | not run |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r13 sign-off) | pass |
-| Mutants | 85% all, 70% control | 96.7% and 80.0% (r13 sign-off) | pass |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r16) | not run |
+| Four-state gate-level simulation (own check) | passes | pass (r16) | not run |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r16 sign-off) | pass |
+| Mutants | 85% all, 70% control | 96.7% and 80.0% (r16 sign-off) | pass |
 
 ## RTL freeze
 
@@ -147,8 +146,12 @@ one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran to the end
 once, on the r11 base (run r14): 1,295 changed instances against an allowance
 of 2,674, but twelve repeaters moved 443 to 454 um, so the change count
 failed, and the flight sign-off failed on setup, slew, antennas, routing and
-the frozen check. It has not run on a database of the current RTL, and the
-flight views have not been written.
+the frozen check. It now runs in two passes with an extraction at the kit's
+corner rules between them (`make eco` builds build/eco1/ and then
+build/eco/), frees only the kinds of cell that repair makes or sizes, and
+gives up changes that find no site within the local move. Its trials on the
+r15 base (run r17) have not reached the end, it has not run on the r16
+base, and the flight views have not been written.
 
 ## Open items
 
@@ -158,12 +161,13 @@ Open items stand in signoff/pending. Known weaknesses:
   the banks' edge, and its wire overlaps each pin by half a width. Three
   placements of that edge missed (r10, r11, r13). The final stage now adds
   a patch over each such pin (commit 8d1d38b), which left no fault there in
-  the r13 sign-off, and the GDS with the patches passed DRC.
-- The tie nets of the sample banks' unused port-1 pins run the last 1.4 um to
+  the r13 and r16 sign-offs, and the GDS with the patches passed DRC.
+- The tie nets of the sample banks' unused port-1 pins run the last stretch to
   each pin on met4 0.23 um from the banks' obstructions, and they hold all 10
-  routing faults of r13. A met4 routing blockage along the banks' west edges
-  between those pins, which would make the router approach each pin at its
-  own height, has not been tried.
+  routing faults of r13 and r16. Routing blockages over the strip between
+  the banks' die-side edges and the pins' depth moved the fault to a met3 via
+  onto each pin (trial in the r16 record). The pin access of these pins is
+  still open.
 - One spot at the east core edge (x 2,069 to 2,074 um, y 531 to 537 um), in the
   first derotator lane's gain multiplier, holds the router's last met1 and
   met2 markers and took 25 to 45 minutes an iteration in r13. The post-route
@@ -172,23 +176,25 @@ Open items stand in signoff/pending. Known weaknesses:
   their loads, not beside the SRAM pins, so each SRAM output drives a string
   of repeaters. A floorplan that fixes them beside the pins stopped at the
   repair stage's legalization (r11 trial) and was not kept.
-- The post-route stage and the flight ECO repair slew and timing before
-  their antenna rounds and not after. Each round adds up to eleven diodes to
-  one SRAM input net, and its legalizer may move them up to 500 sites. In r13 four rounds
-  took the design from +0.125 ns and 2 slew pins to -0.919 ns and 186 pins at
-  sign-off, and the router's markers from 112 to 924. The r14 ECO showed the
-  same. A second pass of the post-route stage on r13's result, repairing on
-  parasitics extracted after the rounds, took the sign-off's setup to
-  -0.359 ns (func) and -0.079 ns (shift), the pins over 1.2 ns to 31 and the
-  antenna nets to 0, with the same 10 tie-net routing faults (trial r15 in
-  the r13 record). Making that pass a stage of the flow is
-  the next step.
-- Until commit ba3b00b both stages moved freed neighbours off keep-outs in a
-  second pass, which carried repeaters across a macro row in r14. The fixed
-  stages have not run yet.
-- The three-level clock tree of r13 meets both tree targets on the final
-  database (3.480 ns, 0.575 ns at ss) but three register clock pins at tt
-  are over 150 ps (168.65 ps, a sample bank's capture flops), which r11 met.
+- Each post-route pass repairs slew and timing before its antenna rounds and
+  not after, and the route of the nets that a pass changes can differ from
+  its estimate. In r16 the second pass added 154 diodes on 17 nets after its
+  repair (the first pass 979), and the sign-off found 38 pins over 1.2 ns,
+  most on those nets, and one setup miss of 0.585 ns on a net that the pass
+  had changed and estimated at +0.222 ns. A slew and timing repair of only
+  the violating nets after the last antenna round, with their incremental
+  route, is the next step.
+- The flight ECO cannot place every change in one full patch at the east
+  core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
+  It now gives the changes of that neighbourhood up (run r17), which leaves
+  those nets to the base. The finding R3 report counts 45 nets over 0.9 ns
+  on the flow's own extraction, while the ECO found 586 pins over 0.9 ns on
+  the sign-off's parasitics of r15, so the report understates the ECO's
+  work.
+- The three-level clock tree meets both tree targets on the final database
+  (3.468 ns, 0.589 ns at ss in r16). Its delay trim had sized three leaves
+  on placement estimates that routing took past 150 ps at tt; the second
+  post-route pass resizes such leaves (r16: clocks check passed).
 - The spine and the east gap reach 57 to 62% after placement, over the
   planned 55%, because the read channels and the row gaps hold no logic. The
   routability mode of the placer, which the RTL of commit cc10aed needs to
