@@ -121,9 +121,36 @@ obstruction (115 markers, twelve on those nets). With met2 and met3 blocked
 as well, it kept that via through the blockage (127 markers, 24 on those
 nets). The step was not kept. The faults stay open.
 
+Own checks
+==========
+
+Table 3 gives the own checks that ``make signoff-base`` ran on the final
+database after the sign-off.
+
+.. table:: Table 3. Own checks of r16
+
+   ============================== ===================================================== ========
+   Check                          Figure                                                Result
+   ============================== ===================================================== ========
+   Clock report, ss               clk_core 2.879 to 3.468 ns, skew 0.589 ns; clk_reg    pass
+                                  skew 0.232 ns; sinks at most 0.219 ns of transition
+   Clock report, ff               clk_core 1.124 to 1.363 ns, skew 0.240 ns             pass
+   Hold buffers                   250.2 um2 of 578,905.2 um2                            pass
+   Flight report (finding R3)     no hold endpoint within 20 ps at ff; 34 data nets     pass
+                                  from 0.9 to 1.2 ns and 11 over 1.2 ns at ss, on the
+                                  final stage's extraction; 45 items against 2,706
+   Scan shift                     16 chains, 6,179 flops, 1,227 cycles                  pass
+   Four-state simulation (RTL)    decoder outputs known at all 467 clk_core edges and   pass
+                                  ``reg_rdata`` at all 118 clk_reg edges after reset
+   ============================== ===================================================== ========
+
+The clock report lists the sample banks' clk1 pins as pins without a clock,
+since port 1 of those banks is tied off.
+
 What was not run
 ================
 
-The flight ECO did not run on this base. The own checks ran after the
-sign-off, and their figures are in the README and the run table. No third
-post-route pass was tried.
+The flight ECO did not run on this base. No third post-route pass was
+tried. The idle power check was still building its simulation model when
+this record was written, and its figure is given in the run table's notes
+only if it finished.
