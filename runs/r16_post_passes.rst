@@ -140,6 +140,10 @@ database after the sign-off.
                                   from 0.9 to 1.2 ns and 11 over 1.2 ns at ss, on the
                                   final stage's extraction; 45 items against 2,706
    Scan shift                     16 chains, 6,179 flops, 1,227 cycles                  pass
+   Idle power                     3.125 mW idle against 30.738 mW busy, 10.2%           pass
+   Floorplan check                14 tie cells behind the macro rows (the sample        fail
+                                  banks' port-1 ties); west gap 55.3%, spine 59.3%,
+                                  east gap 64.5% on the final database
    Four-state simulation (RTL)    decoder outputs known at all 467 clk_core edges and   pass
                                   ``reg_rdata`` at all 118 clk_reg edges after reset
    ============================== ===================================================== ========
@@ -151,6 +155,4 @@ What was not run
 ================
 
 The flight ECO did not run on this base. No third post-route pass was
-tried. The idle power check was still building its simulation model when
-this record was written, and its figure is given in the run table's notes
-only if it finished.
+tried. The integration notes keep the tables of r11.

@@ -16,7 +16,9 @@ r13 through two post-route repair passes, the second on parasitics extracted
 with the kit's corner rules, and ended SIGNOFF FAIL at commit 586d553. DRC,
 LVS, equivalence, the rtl check, IR, power, the clocks check at tt, antennas,
 the gate-level simulations, coverage and mutants passed, and every own check
-that finished passed. It missed setup at ss by 0.585 ns on one register-port
+passed except the floorplan check, which counts the sample banks' port-1
+tie cells behind the macro rows and the west gap at 55.3% on the final
+database. It missed setup at ss by 0.585 ns on one register-port
 read path under the 10 ns crossing bound, in both modes, and left 38 pins
 over 1.2 ns and 5 over their load, most on nets that the second pass's
 antenna rounds gave diodes after its repair, and the 10 routing faults on the
@@ -54,13 +56,13 @@ configuration of commit 0222950.
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r16) | not run |
 | Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r16) | not run |
 | Flight ECO workload (finding R3) | within 3% of instances | 45 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps (r16); 586 pins over 0.9 ns on the sign-off's parasitics of r15 | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
-| Idle standard-cell power | at most 15% of full load | 10.2% (r13) | not run |
+| Idle standard-cell power | at most 15% of full load | 10.2% (3.125 of 30.738 mW) (r16) | not run |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r16) | 0.30% (5.47 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
 | Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r16) | 14 met4 spacing faults; DRC and LVS clean |
 | Antenna | no violation | 0 nets (r16); 4 in r13 | 5 nets at SRAM inputs |
 | rtl check | every register matches | pass (r16, r13); 46 registers in r11 | 46 registers (r11 RTL) |
-| Region density after placement | about 55% | spine 55.7%, east gap 61.9% (r13) | as its base |
+| Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.5%, west gap 55.3% (r16) | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
 | Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r16) | not run |
 | Four-state gate-level simulation (own check) | passes | pass (r16) | not run |
