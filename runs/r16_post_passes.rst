@@ -7,9 +7,10 @@ Run
 
 ``make signoff-base`` at 8 threads, from the detailed route of run r13 (the
 stages up to ``droute`` had unchanged inputs and were not run again). The
-post-route stage ran at commit f835068, the second pass (``post2``), the
-final stage and the sign-off at commit 586d553 with the second pass's file of
-commit e3f2d5c. It took 4 h 50 min: 2 h 13 min for the first pass, 1 h 47 min
+post-route stage ran with the files of commit f835068, and the second pass
+(``post2``), the final stage and the sign-off with those of commit e3f2d5c.
+Later commits up to d0b51a2, at which the sign-off started, changed only
+the flight ECO. It took 4 h 50 min: 2 h 13 min for the first pass, 1 h 47 min
 for the second, 13 min for the final stage and about 40 min for the
 sign-off. The RTL is that of commit cc10aed, as in r13.
 

@@ -8,9 +8,10 @@ Run
 The flight ECO was rewritten after run r14 and tried on the final database of
 trial r15 (the second post-route pass on r13) with the parasitics of r15's
 partial sign-off, at 6 threads, from checkouts of the commits named below.
-Every trial stopped in the first pass, at legalization or before it, so no
-route, extraction, sign-off or change count was reached. The trials decided
-how the ECO legalizes.
+Four trials stopped in the first pass, at legalization or before it. The
+fifth completed the first pass and the extraction and was stopped at the end
+of the session in the second pass's route, so no flight database, sign-off
+or change count was reached. The trials decided how the ECO legalizes.
 
 Changes before the trials
 =========================
@@ -52,7 +53,8 @@ Table 1 lists the trials.
                     time, and one was still without a site after the sixth round
 
    5       d0b51a2  each round gives up every changed or freed cell within two bins
-                    of a cell without a site
+                    of a cell without a site: legal after 147 cells went back;
+                    first pass completed, stopped in the second pass's route
    ======= ======== =====================================================================
 
 The repair itself behaved the same in trials 2 to 4. On the sign-off
@@ -82,10 +84,41 @@ neighbour that had taken that site lost it in turn, so single give-ups moved
 the shortage around the patch without ending it (trial 4). Trial 5 gives up
 the whole neighbourhood of a failing cell at once.
 
+Fifth trial
+===========
+
+Table 2 gives the fifth trial's two passes from its own reports. The first
+pass repairs on the sign-off's parasitics of r15, the second on the kit's
+max and min rules extracted from the first pass's database.
+
+.. table:: Table 2. Fifth trial, commit d0b51a2
+
+   ================================= ========================= =========================
+   Figure                            First pass                Second pass
+   ================================= ========================= =========================
+   Setup at ss before repair         -0.359 ns                 -0.277 ns
+   Pins over 0.9 ns before repair    586                       241
+   Hold at 60 ps, ff and ss          met                       met
+   Setup at ss after repair          +0.074 ns                 +0.051 ns
+   Pins over 0.9 ns after repair     44                        47
+   Cells added or resized            558                       89
+   Cells given back for legalization 147                       65
+   Unchanged cells moved             140                       35
+   Nets rerouted                     3,131                     573
+   Router markers at the end         79 (47 NS metal)          not reached
+   Antenna nets by round             34, 10 (5 left)           not reached
+   Diodes                            289                       not reached
+   ================================= ========================= =========================
+
+The first pass's route ended at 79 markers, and five antenna nets stayed
+after its two rounds. The second pass started from -0.277 ns and 241 pins
+over 0.9 ns, which the first pass's own estimate had put at +0.074 ns and
+44 pins, so its new wires and diodes again cost what the base's first
+post-route pass cost.
+
 What was not run
 ================
 
-No trial reached the route, the antenna rounds, the second pass, the change
-count or the flight sign-off. The result of trial 5 is given in the run table
-if it ended before this record was written; otherwise it was stopped at the
-end of the session.
+The second pass was stopped in its detailed route at the end of the
+session. No flight database, extraction of it, change count, flight
+sign-off or flight views were made, and the ECO has not run on the r16 base.

@@ -29,9 +29,10 @@ its figures at the slow corner. Each run has a record beside this file.
                       route pass,
                       partial
                       sign-off
-   r16   586d553 (16) GDS, sign-off  -0.585   -0.585     +0.053   n/a       10    90,184 cells, 578,905 um2 (17)
-   r17   d0b51a2 (18) flight ECO,    n/a      n/a        n/a      n/a       n/a   r15 base, 558 changes before
-                      first pass                                                  legalization
+   r16   e3f2d5c (16) GDS, sign-off  -0.585   -0.585     +0.053   n/a       10    90,184 cells, 578,905 um2 (17)
+   r17   d0b51a2 (18) flight ECO,    n/a      n/a        n/a      n/a       79    r15 base, 558 and 89 changes
+                      two passes,                                                 before legalization
+                      stopped
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -55,14 +56,15 @@ hold at ff with 60 ps of uncertainty, DRC as the sign-off's routing faults.
 (15) A trial recorded in the r13 record: the post-route stage run again on
 r13's post-route database, the final stage of commit 07ca96f, and the
 sign-off's slack, electrical, clocks, antenna and routing checks only.
-(16) From the detailed route of r13: the first post-route pass at commit
-f835068, the second pass with the file of commit e3f2d5c, the final stage
-and the sign-off at commit 586d553 (make signoff-base). (17) WNS, TNS and
+(16) From the detailed route of r13: the first post-route pass with the
+files of commit f835068, the second pass, the final stage and the sign-off
+with those of commit e3f2d5c (make signoff-base). (17) WNS, TNS and
 hold from the sign-off command, DRC as its routing faults; the router's own
 count after the second pass was 560, 510 of them NS-metal markers that the
 final stage patches. (18) Five trials of the flight ECO at commits 718fffb
-to d0b51a2 on the final database of trial r15, none past the first pass's
-antenna rounds; see the r17 record.
+to d0b51a2 on the final database of trial r15; the last completed its
+first pass (DRC as that pass's router markers) and was stopped in the second
+pass's route; see the r17 record.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14

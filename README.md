@@ -13,7 +13,7 @@ eight OpenRAM SRAMs, at 79 MHz.
 The design is **not signed off**, and release 1.0 has not been made. The last
 sign-off, run r16, built the RTL of commit cc10aed from the detailed route of
 r13 through two post-route repair passes, the second on parasitics extracted
-with the kit's corner rules, and ended SIGNOFF FAIL at commit 586d553. DRC,
+with the kit's corner rules, and ended SIGNOFF FAIL with the flow of commit e3f2d5c. DRC,
 LVS, equivalence, the rtl check, IR, power, the clocks check at tt, antennas,
 the gate-level simulations, coverage and mutants passed, and every own check
 passed except the floorplan check, which counts the sample banks' port-1
@@ -37,7 +37,7 @@ figure and cause, and runs/ has the records.
 
 Each figure names the run that gave it (runs/runs.rst). Base figures come
 from the sign-off command and the own checks on run r16 (flow of commits
-f835068 to 586d553, RTL of commit cc10aed) unless another run is named; r11
+f835068 and e3f2d5c, RTL of commit cc10aed) unless another run is named; r11
 is the clean build of commit 0222950. Flight figures come from run r14, the
 flight ECO of commit 27ce375 on the r11 base, signed off with the
 configuration of commit 0222950.
@@ -152,7 +152,9 @@ the frozen check. It now runs in two passes with an extraction at the kit's
 corner rules between them (`make eco` builds build/eco1/ and then
 build/eco/), frees only the kinds of cell that repair makes or sizes, and
 gives up changes that find no site within the local move. Its trials on the
-r15 base (run r17) have not reached the end, it has not run on the r16
+r15 base (run r17) have not reached the end (the last completed its first
+pass: 558 changes, 147 given back for legalization, 79 router markers, 5
+antenna nets), it has not run on the r16
 base, and the flight views have not been written.
 
 ## Open items
