@@ -252,12 +252,13 @@ foreach inst [$block getInsts] {
 result [expr {$intruders == 0}] "keep-outs: $intruders cells inside a 20 um macro halo"
 
 # Behind the macro rows stand only the flops that capture the read data of
-# the ports facing away from the spine, the buffers of their nets and antenna
-# diodes beside macro pins.
+# the ports facing away from the spine, the buffers of their nets, antenna
+# diodes beside macro pins and the tie cells that drive unused macro pins.
 proc capture_or_buffer {inst} {
     set master [[$inst getMaster] getName]
     if {[string match *buf* $master] || [string match *dlygate* $master] || [string match *inv* $master] ||
         [string match *diode* $master]} { return 1 }
+    if {[string match *conb* $master]} { return [ties_macro_pins $inst] }
     set d [$inst findITerm D]
     if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
 
@@ -275,6 +276,21 @@ proc capture_or_buffer {inst} {
     }
     return 0
 }
+proc ties_macro_pins {inst} {
+    set loads 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match *diode* [$master getName]]} continue
+            if {![$master isBlock]} { return 0 }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
 set row_tops {}
 set row_bottoms {}
 foreach inst $macros {
@@ -295,7 +311,7 @@ foreach inst [$block getInsts] {
     incr behind
     if {![capture_or_buffer $inst]} { lappend others [$inst getName] }
 }
-result [expr {![llength $others]}] [format "keep-outs: %d cells behind the macro rows, %d of them neither capture flops, buffers nor diodes%s" \
+result [expr {![llength $others]}] [format "keep-outs: %d cells behind the macro rows, %d of them neither capture flops, buffers, diodes nor macro tie cells%s" \
     $behind [llength $others] [expr {[llength $others] ? ": [lrange $others 0 4]" : ""}]]
 
 set soft 0
