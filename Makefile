@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/sky130hd/capoeira_cr/base
 ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/sky130hd/capoeira_cr/base
 
-.PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post post2 final eco eco-changes \
+.PHONY: all macro-views views views-base views-flight handoff-views synth floorplan pdn place repair cts groute droute post post2 post3 final eco eco-changes \
         check-floorplan route-budget clean image \
         clock-report hold-buffer-area flight-report power-sources signoff signoff-base signoff-flight scan-sim four-state idle-power
 all: final
@@ -131,8 +131,17 @@ post2: post
 	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
 	    $(OPENROAD_RUN) flow/post_route.tcl)
 
-final: post2
-	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post2,\
+# A third pass repairs what the second pass's reroute broke, on parasitics
+# extracted from its wires.
+post3: post2
+	$(call stage,post3,flow/extract_corner.tcl flow/post_route.tcl flow/post_route3.tcl flow/stuck_nets.tcl $(SETUP),post2,\
+	    export POST_INPUT=post2 POST_STAGE=post3 POST_PASS_TCL=flow/post_route3.tcl && \
+	    EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    $(OPENROAD_RUN) flow/post_route.tcl)
+
+final: post3
+	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post3,\
 	    $(OPENROAD_RUN) flow/final.tcl && scripts/write_gds.sh)
 
 # ------------------------------------------------------------------------------
@@ -142,7 +151,7 @@ final: post2
 # the base sign-off runs first. It runs in two passes with an extraction
 # between them.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl flow/extract_corner.tcl $(SETUP) \
+	$(call stage,eco,eco/flight_eco.tcl flow/stuck_nets.tcl flow/extract_corner.tcl $(SETUP) \
 	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
 	    export POST_INPUT=eco1 POST_STAGE=eco && \
 	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \
@@ -264,7 +273,7 @@ signoff: signoff-flight
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 final eco1 eco views scan checks checks_flight four_state power)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 post3 final eco1 eco views scan checks checks_flight four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

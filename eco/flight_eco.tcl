@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/stuck_nets.tcl
 
 # The ECO runs in two passes. The first repairs on the base's sign-off
 # parasitics and writes eco1/eco1.odb. flow/extract_corner.tcl extracts that
@@ -111,7 +112,7 @@ puts "flight_eco: [dict size $clock_nets] clock nets and $clock_cells tree cells
 # flight configuration's except list names the kinds that a run changed.
 # Marking the other cells dont_touch is no way to hold them, because repair
 # then stops on the first net that needs a buffer before one (RSZ-3006).
-set movable {_*_ place* wire* load_slew* hold* rebuffer* split*}
+set movable {_*_ place* wire* load_slew* hold* rebuffer* split* *_driver_buffer_* *_load_buffer_*}
 
 proc may_move {inst} {
     global movable
@@ -169,6 +170,13 @@ global_route -start_incremental
 # the others keep their extracted parasitics. Without an estimate the new
 # buffers were sized for bare pins, and their routed nets reached 11.8 ns.
 est::set_parasitics_src placement
+repair_design -slew_margin 10
+
+# A routed net far longer than its Steiner estimate keeps its slew through
+# repair (44 pins over 0.9 ns after the first pass of trial r17), so each net
+# still over the limit gets a buffer of its own, which a second repair sizes.
+report_check_types -max_slew -violators > $pass_dir/rules_stuck.txt
+puts "flight_eco: [buffer_stuck_nets $pass_dir/rules_stuck.txt flight$eco_pass] buffers on nets that repair left over the limit"
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose

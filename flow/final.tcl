@@ -3,7 +3,134 @@
 # ==============================================================================
 
 source flow/setup.tcl
-open_stage post2
+open_stage post3
+
+# ------------------------------------------------------------------------------
+# Tie nets at the sample banks' west pins
+# ------------------------------------------------------------------------------
+# The router reaches the unused port-1 pins on the sample banks' die-side edge
+# from above or below on the met4 track that crosses the pin, and that track
+# runs 0.23 um from the bank's met4 obstruction beside the pin. The met4 of
+# such a net is laid again from its via on met3: down the track outside the
+# bank to the pin's centre line, then along that line to the router's access
+# point in the pin. A rectangle of the pin's own height covers the wire from
+# the track into the pin, so that no notch stays between wire and pin. The
+# extraction reads the wire and not the rectangle.
+proc decode_wire {wire} {
+    set paths {}
+    set path {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op \
+            $odb::dbWireDecoder_PATH {
+                if {[llength $path]} { lappend paths $path }
+                set path [list [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $odb::dbWireDecoder_POINT { lappend path [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend path [list point_ext {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend path [list via [$decoder getTechVia]] } \
+            default { return {} }
+    }
+    if {[llength $path]} { lappend paths $path }
+    return $paths
+}
+
+proc encode_path {encoder path} {
+    set items [lassign $path layer type]
+    $encoder newPath $layer $type
+    foreach item $items {
+        switch [lindex $item 0] {
+            point     { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+            point_ext { $encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3] }
+            via       { $encoder addTechVia [lindex $item 1] }
+        }
+    }
+}
+
+proc relay_tie_routes {} {
+    set block [ord::get_db_block]
+    set met4  [[ord::get_db_tech] findLayer met4]
+    set half  [expr {[$met4 getWidth] / 2}]
+    set relaid 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+        set edge [[$inst getBBox] xMin]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] != $edge} continue
+            set paths [decode_wire [$net getWire]]
+            if {![llength $paths]} {
+                puts "final: [$net getName] keeps its route, which holds more than paths and tech vias"
+                continue
+            }
+
+            # The met4 paths and the one via onto met4
+            set kept {}
+            set vias {}
+            set met4_points {}
+            foreach path $paths {
+                set items [lassign $path layer type]
+                if {$layer eq $met4} {
+                    foreach item $items { lappend met4_points [lrange $item 1 2] }
+                    continue
+                }
+                lappend kept $path
+                set point {}
+                foreach item $items {
+                    if {[lindex $item 0] in {point point_ext}} { set point [lrange $item 1 2] }
+                    if {[lindex $item 0] eq "via" && [[[lindex $item 1] getTopLayer] getName] eq "met4"} {
+                        lappend vias $point
+                    }
+                }
+            }
+            if {[llength $vias] != 1 || ![llength $met4_points]} continue
+            lassign [lindex $vias 0] via_x via_y
+            set leaves 0
+            foreach point $met4_points {
+                lassign $point x y
+                if {$x > [$pin xMax] || $x < $via_x - 2 * $half} { set leaves 1 }
+            }
+            set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set access [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            foreach point $met4_points {
+                lassign $point x y
+                if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} { set access $x }
+            }
+            if {$leaves || $via_x + $half > $edge} {
+                puts "final: [$net getName] keeps its route, whose met4 leaves the bank's edge"
+                continue
+            }
+            set inside [expr {$edge + 3 * $half}]
+
+            odb::dbWire_destroy [$net getWire]
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            foreach path $kept { encode_path $encoder $path }
+            if {$via_y != $centre} {
+                $encoder newPath $met4 ROUTED
+                $encoder addPoint $via_x $via_y
+                $encoder addPoint $via_x $centre
+            }
+            $encoder newPath $met4 ROUTED
+            $encoder addPoint $via_x $centre
+            $encoder addPoint $access $centre
+            $encoder newPath $met4 ROUTED
+            $encoder addPoint $via_x $centre
+            $encoder addRect [expr {-$half}] [expr {[$pin yMin] - $centre}] \
+                [expr {$inside - $via_x}] [expr {[$pin yMax] - $centre}]
+            $encoder end
+            incr relaid
+            puts [format "final: %s relaid from the via at %.3f %.3f um to %s" [$net getName] \
+                      [expr {$via_x / 1000.0}] [expr {$via_y / 1000.0}] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $relaid
+}
+
+puts "final: [relay_tie_routes] tie nets relaid at the sample banks' west pins"
 
 # ------------------------------------------------------------------------------
 # Macro pin patches
