@@ -33,6 +33,7 @@ its figures at the slow corner. Each run has a record beside this file.
    r17   d0b51a2 (18) flight ECO,    n/a      n/a        n/a      n/a       79    r15 base, 558 and 89 changes
                       two passes,                                                 before legalization
                       stopped
+   r18   dd39290 (19) GDS, sign-off  +0.260   0          +0.052   n/a       0     90,212 cells, 579,168 um2 (20)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -64,8 +65,13 @@ count after the second pass was 560, 510 of them NS-metal markers that the
 final stage patches. (18) Five trials of the flight ECO at commits 718fffb
 to d0b51a2 on the final database of trial r15; the last completed its
 first pass (DRC as that pass's router markers) and was stopped in the second
-pass's route; see the r17 record.
+pass's route; see the r17 record. (19) From the second pass of r16: the
+third pass, the final stage and the sign-off with the files of commit
+dd39290 (make signoff-base), not from a clean checkout; SIGNOFF PASS. (20) WNS, TNS and hold from the sign-off
+command, DRC as its routing faults; the router's own count after the third
+pass was 224, 204 of them NS-metal markers and 20 on the tie nets, which the
+final stage patches and relays.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
-ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14
-and r16 from the sign-off command on the routed and extracted database.
+ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
+r16 and r18 from the sign-off command on the routed and extracted database.

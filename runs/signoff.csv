@@ -4,16 +4,16 @@ capoeira_cr,bench_busy_start_ns,227009
 capoeira_cr,bench_idle_end_ns,642403
 capoeira_cr,bench_idle_start_ns,620403
 capoeira_cr,bench_iteration_cycles,7358
-capoeira_cr,cell_area_um2,578905
+capoeira_cr,cell_area_um2,579168
 capoeira_cr,core_area_um2,3.12337e+06
 capoeira_cr,die_area_um2,3.19955e+06
 capoeira_cr,excepted_endpoints,800
 capoeira_cr,exceptions,16
-capoeira_cr,hold_slack_ns,0.052845
+capoeira_cr,hold_slack_ns,0.05163
 capoeira_cr,max_delays_ns,10
 capoeira_cr,period_ns,12.658
-capoeira_cr,power_mw,83.696
-capoeira_cr,setup_slack_ns,-0.584992
+capoeira_cr,power_mw,83.6833
+capoeira_cr,setup_slack_ns,0.260299
 capoeira_cr,synth_cells,80327
 capoeira_cr,timed_endpoints,29827
-capoeira_cr,wire_length_um,2.86507e+06
+capoeira_cr,wire_length_um,2.86033e+06

@@ -8,66 +8,65 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r16](runs/r16_final.png)
+![Final layout, run r18](runs/r18_final.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The last
-sign-off, run r16, built the RTL of commit cc10aed from the detailed route of
-r13 through two post-route repair passes, the second on parasitics extracted
-with the kit's corner rules, and ended SIGNOFF FAIL with the flow of commit e3f2d5c. DRC,
-LVS, equivalence, the rtl check, IR, power, the clocks check at tt, antennas,
-the gate-level simulations, coverage and mutants passed, and every own check
-passed except the floorplan check, which counts the sample banks' port-1
-tie cells behind the macro rows and the west gap at 55.3% on the final
-database. It missed setup at ss by 0.585 ns on one register-port
-read path under the 10 ns crossing bound, in both modes, and left 38 pins
-over 1.2 ns and 5 over their load, most on nets that the second pass's
-antenna rounds gave diodes after its repair, and the 10 routing faults on the
-sample banks' port-1 tie nets. Run r11 (commit 0222950, freeze RTL) remains
-the only run with setup and hold met at every corner.
+The engineering-model revision gives **SIGNOFF PASS** for `capoeira_cr` in
+both modes (run r18): setup, hold, slew, load, routing, antennas, DRC, LVS,
+equivalence, the rtl check, IR, power, the clocks check, the gate-level
+simulations, coverage and mutants all passed, and every own check passed,
+the floorplan check with its three density items open.
+The run built the RTL of commit cc10aed with the flow of commit dd39290, from
+the cached stages up to the second post-route pass, whose inputs had not
+changed since run r16. It was not a build from a clean
+checkout, so the closing run of the project is still to come. The base is
+not signed off on one target of the plan: the spine, the east gap and the
+west gap are placed above the planned 55% (59.3%, 64.6% and 55.4% on the
+final database), after three floorplans (r11 to r13) that could not bring
+them down inside the frozen outline. Release 1.0 has not been made.
 
 The flight revision has been built once, as a trial on the r11 base (run
 r14), and its sign-off failed on setup, slew, antennas, routing and the
 frozen check. The ECO has since been rewritten as two passes (run r17, trials
-on the r15 base that have not yet reached the route's end). No flight
-revision of the current RTL and no hand-off views of either revision have
+on the r15 base) and now buffers the nets that repair cannot mend. It has not
+yet completed on the r18 base, and no hand-off views of either revision have
 been built for the record. Every miss stands in signoff/pending with its
 figure and cause, and runs/ has the records.
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Base figures come
-from the sign-off command and the own checks on run r16 (flow of commits
-f835068 and e3f2d5c, RTL of commit cc10aed) unless another run is named; r11
-is the clean build of commit 0222950. Flight figures come from run r14, the
+from the sign-off command and the own checks on run r18 (flow of commits
+f835068, e3f2d5c and dd39290, RTL of commit cc10aed)
+unless another run is named; r11 is the clean build of commit 0222950. Flight figures come from run r14, the
 flight ECO of commit 27ce375 on the r11 base, signed off with the
 configuration of commit 0222950.
 
 | Target | Specification | Base | Flight (trial) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r16 bench) | same RTL as its base |
-| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,184 placed with scan, tree, diodes and repair (578,905 um2) (r16) | r11 base plus 289 buffers and 427 diodes |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | -0.585 ns, 1 endpoint (r16); -0.919 ns (r13); +0.098 ns (r11) | -1.089 ns |
-| Shift mode, setup at ss | no negative slack | -0.585 ns, the same endpoint (r16); +1.960 ns (r11) | -1.089 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.053 ns at ff, +0.234 ns at ss (r16) | +0.037 ns at ff, +0.272 ns at ss |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 38 pins over at ss, worst 2.538 ns; 5 pins over their load (r16); 186 pins in r13 | 519 pins over at ss, worst 7.01 ns |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass (r16); 3 of 6,179 over in r13 | pass, 135 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.589 ns (r16) | not run |
-| Insertion delay at ss, own report | 3.5 ns | 3.468 ns (r16) | not run |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r16) | not run |
-| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r16) | not run |
-| Flight ECO workload (finding R3) | within 3% of instances | 45 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps (r16); 586 pins over 0.9 ns on the sign-off's parasitics of r15 | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
-| Idle standard-cell power | at most 15% of full load | 10.2% (3.125 of 30.738 mW) (r16) | not run |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r16) | 0.30% (5.47 mV) |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base |
+| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r11 base plus 289 buffers and 427 diodes |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | -1.089 ns |
+| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | -1.089 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.037 ns at ff, +0.272 ns at ss |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 519 pins over at ss, worst 7.01 ns |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 135 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | not run |
+| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | not run |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | not run |
+| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | not run |
+| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
+| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | not run |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.47 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 10 met4 spacing faults on the port-1 tie nets; DRC and LVS clean (r16) | 14 met4 spacing faults; DRC and LVS clean |
-| Antenna | no violation | 0 nets (r16); 4 in r13 | 5 nets at SRAM inputs |
-| rtl check | every register matches | pass (r16, r13); 46 registers in r11 | 46 registers (r11 RTL) |
-| Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.5%, west gap 55.3% (r16) | as its base |
+| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 14 met4 spacing faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 5 nets at SRAM inputs |
+| rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | 46 registers (r11 RTL) |
+| Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r16) | not run |
-| Four-state gate-level simulation (own check) | passes | pass (r16) | not run |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r16 sign-off) | pass |
-| Mutants | 85% all, 70% control | 96.7% and 80.0% (r16 sign-off) | pass |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r18) | not run |
+| Four-state gate-level simulation (own check) | passes | pass (r18) | not run |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r18 sign-off) | pass |
+| Mutants | 85% all, 70% control | 96.7% and 80.0% (r18 sign-off) | pass |
 
 ## RTL freeze
 
@@ -103,7 +102,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/make_cases.py` | writes tests/cases/*.mem from the model (`--check` compares) |
 | `signoff run signoff/capoeira_cr.toml --only lock,design,bench` | testbench, 12 runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement |
-| `make final` | repair, clock tree, global and detailed route, two post-route repair passes on extracted parasitics (the second on the kit's corner rules), fill, extraction and GDS in build/final/ |
+| `make final` | repair, clock tree, global and detailed route, three post-route repair passes on extracted parasitics (the second and third on the kit's corner rules), the tie-net relay, fill, extraction and GDS in build/final/ |
 | `make signoff-base` | the final stage, `signoff run --record` in both modes, the own checks and a summary in build/checks/ |
 | `make signoff` | `signoff-base`, then the flight ECO, its sign-off and checks in build/checks_flight/ (`make signoff-flight`), and the hand-off views |
 | `make route-budget` | nets across each gap of the macro rows against its free tracks, on `CHECK_DB` |
@@ -154,8 +153,8 @@ build/eco/), frees only the kinds of cell that repair makes or sizes, and
 gives up changes that find no site within the local move. Its trials on the
 r15 base (run r17) have not reached the end (the last completed its first
 pass: 558 changes, 147 given back for legalization, 79 router markers, 5
-antenna nets), it has not run on the r16
-base, and the flight views have not been written.
+antenna nets). It has not completed on the r18 base, and the flight views
+have not been written.
 
 ## Open items
 
@@ -165,13 +164,12 @@ Open items stand in signoff/pending. Known weaknesses:
   the banks' edge, and its wire overlaps each pin by half a width. Three
   placements of that edge missed (r10, r11, r13). The final stage now adds
   a patch over each such pin (commit 8d1d38b), which left no fault there in
-  the r13 and r16 sign-offs, and the GDS with the patches passed DRC.
-- The tie nets of the sample banks' unused port-1 pins run the last stretch to
-  each pin on met4 0.23 um from the banks' obstructions, and they hold all 10
-  routing faults of r13 and r16. Routing blockages over the strip between
-  the banks' die-side edges and the pins' depth moved the fault to a met3 via
-  onto each pin (trial in the r16 record). The pin access of these pins is
-  still open.
+  the r13, r16 and r18 sign-offs, and the GDS with the patches passed DRC.
+- The router reaches the sample banks' unused port-1 pins on their die-side
+  edge on a met4 track 0.23 um from the banks' obstructions, which gave all
+  10 routing faults of r13 and r16. The final stage relays the met4 of those
+  six tie nets along each pin's centre line (r18: 0 faults). This is a wire
+  edit after the router, so the router's own marker report still lists them.
 - One spot at the east core edge (x 2,069 to 2,074 um, y 531 to 537 um), in the
   first derotator lane's gain multiplier, holds the router's last met1 and
   met2 markers and took 25 to 45 minutes an iteration in r13. The post-route
@@ -180,25 +178,25 @@ Open items stand in signoff/pending. Known weaknesses:
   their loads, not beside the SRAM pins, so each SRAM output drives a string
   of repeaters. A floorplan that fixes them beside the pins stopped at the
   repair stage's legalization (r11 trial) and was not kept.
-- Each post-route pass repairs slew and timing before its antenna rounds and
-  not after, and the route of the nets that a pass changes can differ from
-  its estimate. In r16 the second pass added 154 diodes on 17 nets after its
-  repair (the first pass 979), and the sign-off found 38 pins over 1.2 ns,
-  most on those nets, and one setup miss of 0.585 ns on a net that the pass
-  had changed and estimated at +0.222 ns. A slew and timing repair of only
-  the violating nets after the last antenna round, with their incremental
-  route, is the next step.
+- Each post-route pass repairs on placement estimates for the nets that it
+  changes, and the router can lead such a net far round a congested part of
+  the spine (r16: placement buffers' nets from 75 fF to 307 fF, a setup path
+  from +0.222 ns to -0.585 ns). The base therefore needs three passes, the
+  third on the second's extracted wires, with buffers on the nets that repair
+  cannot mend and the crossings held to 9.4 ns in the repair (r18). The
+  third pass was not checked by an extraction of its own before the
+  sign-off.
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
-  those nets to the base. The finding R3 report counts 45 nets over 0.9 ns
-  on the flow's own extraction, while the ECO found 586 pins over 0.9 ns on
-  the sign-off's parasitics of r15, so the report understates the ECO's
-  work.
+  those nets to the base. The finding R3 report counts 27 nets over 0.9 ns
+  on the flow's own extraction of r18, while the ECO found 147 pins over
+  0.9 ns on the sign-off's parasitics of r18, so the report understates the
+  ECO's work.
 - The three-level clock tree meets both tree targets on the final database
-  (3.468 ns, 0.589 ns at ss in r16). Its delay trim had sized three leaves
+  (3.461 ns, 0.587 ns at ss in r18). Its delay trim had sized three leaves
   on placement estimates that routing took past 150 ps at tt; the second
-  post-route pass resizes such leaves (r16: clocks check passed).
+  post-route pass resizes such leaves (r16, r18: clocks check passed).
 - The spine and the east gap reach 57 to 62% after placement, over the
   planned 55%, because the read channels and the row gaps hold no logic. The
   routability mode of the placer, which the RTL of commit cc10aed needs to
