@@ -34,6 +34,9 @@ its figures at the slow corner. Each run has a record beside this file.
                       two passes,                                                 before legalization
                       stopped
    r18   dd39290 (19) GDS, sign-off  +0.260   0          +0.052   n/a       0     90,212 cells, 579,168 um2 (20)
+   r19   dd39290 (21) flight ECO,    n/a      n/a        n/a      n/a       52    r18 base, 481 and 131 changes
+                      two passes,                                                 before legalization
+                      stopped
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -70,7 +73,9 @@ third pass, the final stage and the sign-off with the files of commit
 dd39290 (make signoff-base), not from a clean checkout; SIGNOFF PASS. (20) WNS, TNS and hold from the sign-off
 command, DRC as its routing faults; the router's own count after the third
 pass was 224, 204 of them NS-metal markers and 20 on the tie nets, which the
-final stage patches and relays.
+final stage patches and relays. (21) The flight ECO on the final database of
+r18 with its sign-off parasitics (make eco), stopped in the second pass's
+route; DRC as the first pass's router markers; see the r19 record.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,

@@ -27,10 +27,10 @@ them down inside the frozen outline. Release 1.0 has not been made.
 The flight revision has been built once, as a trial on the r11 base (run
 r14), and its sign-off failed on setup, slew, antennas, routing and the
 frozen check. The ECO has since been rewritten as two passes (run r17, trials
-on the r15 base) and now buffers the nets that repair cannot mend. It has not
-yet completed on the r18 base, and no hand-off views of either revision have
-been built for the record. Every miss stands in signoff/pending with its
-figure and cause, and runs/ has the records.
+on the r15 base) and now buffers the nets that repair cannot mend. On the r18
+base (run r19) its passes do not yet converge on transition, and no hand-off
+views of either revision have been built for the record. Every miss stands
+in signoff/pending with its figure and cause, and runs/ has the records.
 
 ## Targets and results
 
@@ -151,10 +151,13 @@ the frozen check. It now runs in two passes with an extraction at the kit's
 corner rules between them (`make eco` builds build/eco1/ and then
 build/eco/), frees only the kinds of cell that repair makes or sizes, and
 gives up changes that find no site within the local move. Its trials on the
-r15 base (run r17) have not reached the end (the last completed its first
-pass: 558 changes, 147 given back for legalization, 79 router markers, 5
-antenna nets). It has not completed on the r18 base, and the flight views
-have not been written.
+r15 base (run r17) did not reach the end. On the r18 base (run r19) it
+buffers the nets that repair cannot mend, and hold already meets 60 ps, so
+the work is transition alone. Its first pass took 147 pins over 0.9 ns to 0
+on its own estimate (481 changes, 142 given back), but its route left 233
+pins over 0.9 ns on the next extraction, 111 of them at antenna diodes of
+the base, and the run was stopped in the second pass's route. No flight
+database, change count, flight sign-off or flight views exist yet.
 
 ## Open items
 
