@@ -79,9 +79,17 @@ converge. Of the 233 pins, 111 are pins of antenna diodes that the base
 already had, and the worst, 3.66 ns at the data pin of a derotator stage flop
 (``g_lane[0].u_derotator.g_stage[3].u_stage.x_out[4]``), was under 1.2 ns in
 the base sign-off. This is the same loss that the base's second post-route
-pass showed, where rerouted nets ran far longer than their estimate. Whether
-every one of the 233 pins lies on a net that the first pass rerouted was not
-checked.
+pass showed, where rerouted nets ran far longer than their estimate. That
+flop's net (``net3784``, a ``buf_4`` 300 um away and ten diodes) carried
+106 fF in the base sign-off and 577 fF after the first pass:
+
+.. code-block:: text
+
+   *D_NET *82049 0.105529    (r18 sign-off, ss)
+   *D_NET *82049 0.577001    (after the first pass, kit max rules)
+
+Whether every one of the 233 pins lies on a net that the first pass rerouted,
+and why the incremental route led that net so far, was not checked.
 
 What was not run
 ================

@@ -189,6 +189,10 @@ Open items stand in signoff/pending. Known weaknesses:
   cannot mend and the crossings held to 9.4 ns in the repair (r18). The
   third pass was not checked by an extraction of its own before the
   sign-off.
+- The flight ECO's incremental route leads some rerouted nets far longer
+  than before (r19: a derotator flop's net from 106 fF to 577 fF), so its
+  second pass starts with more pins over 0.9 ns than its first. The cause in
+  the incremental global route has not been found.
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
