@@ -10,7 +10,9 @@ database of r18 and the parasitics of its sign-off, started while that
 sign-off ran. The first pass, the extraction of its database and the second
 pass's repair completed. The run was stopped at the end of the session in
 the second pass's route, so no flight database, change count, flight
-sign-off or flight views were made.
+sign-off or flight views were made. It ran for just under two hours: 88
+minutes for the first pass, 2 minutes for the extraction and 30 minutes of
+the second pass.
 
 Changes
 =======
@@ -47,7 +49,7 @@ min rules extracted from the first pass's database. Hold is timed with
    Cells given back for legalization 142                       0
    Unchanged cells moved             59                        95
    Nets rerouted                     2,512                     590
-   Router markers after the route    13                        not reached
+   Router markers after the route    13                        21 at iteration 16, stopped
    Antenna nets by round             21, 4 (2 left)            not reached
    Diodes                            186                       not reached
    Router markers at the end         52 (46 NS metal, 6        not reached
