@@ -326,10 +326,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
-# Every net on a changed or moved cell loses its wire, so that the router lays
-# it anew on the new pins, and so does every net on a cell that abuts one of
-# them, whose pin access the new neighbour can take away (DRT-1231 otherwise).
-# Supply and clock nets keep their wires.
+# The global router takes every net on a changed or moved cell anew and
+# removes its wire. Every net on a cell that abuts one of them loses its wire
+# too, whose pin access the new neighbour can take away (DRT-1231 otherwise),
+# and is laid again in its old guides. Supply and clock nets keep their wires.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -374,7 +374,17 @@ proc destroy_wires {insts} {
     }
     return $destroyed
 }
-puts "flight_eco: [destroy_wires [lsort -unique $rerouted]] nets rerouted"
+# Those wires are removed only after the incremental global route. The
+# router counts every wire in the database as used when the incremental route
+# starts, and a wire removed by hand before it ends stays counted, so that
+# new routes go round it.
+set routed_before 0
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr routed_before } }
+global_route -end_incremental -allow_congestion
+set routed_after 0
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr routed_after } }
+puts "flight_eco: [expr {$routed_before - $routed_after}] nets taken anew by the global route"
+puts "flight_eco: [destroy_wires [lsort -unique $rerouted]] more nets on abutting cells rerouted"
 
 set changed_nets 0
 foreach net [$block getNets] {
@@ -386,8 +396,6 @@ foreach net [$block getNets] {
     incr changed_nets
 }
 puts "flight_eco: $changed_nets more nets rerouted, whose pins changed"
-
-global_route -end_incremental -allow_congestion
 
 # A pin that still has no access point stops the router. Its cell's nets are
 # then rerouted as well and the route starts again.
