@@ -229,10 +229,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
-# Every net on a changed or moved cell loses its wire, so that the router lays
-# it anew on the new pins, and so does every net on a cell that abuts one of
-# them, whose pin access the new neighbour can take away (DRT-1231 otherwise).
-# Supply and clock nets keep their wires.
+# The global router takes every net on a changed or moved cell anew and
+# removes its wire. Every net on a cell that abuts one of them loses its wire
+# too, whose pin access the new neighbour can take away (DRT-1231 otherwise),
+# and is laid again in its old guides. Supply and clock nets keep their wires.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -277,6 +277,12 @@ proc destroy_wires {insts} {
     }
     return $destroyed
 }
+# Those wires are removed only after the incremental global route. The
+# router counts every wire in the database as used when the incremental route
+# starts, and a wire removed by hand before it ends stays counted, so that
+# new routes go round it. In trial r21 the first pass then left 34 pins over
+# 1.2 ns and -0.350 ns on the next extraction, against 284 pins and -0.555 ns.
+global_route -end_incremental -allow_congestion
 puts "post_route: [destroy_wires [lsort -unique $rerouted]] nets rerouted"
 
 set changed_nets 0
@@ -289,8 +295,6 @@ foreach net [$block getNets] {
     incr changed_nets
 }
 puts "post_route: $changed_nets more nets rerouted, whose pins changed"
-
-global_route -end_incremental -allow_congestion
 
 # A pin that still has no access point stops the router. Its cell's nets are
 # then rerouted as well and the route starts again.
