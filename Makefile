@@ -141,23 +141,26 @@ post3: post2
 	    $(OPENROAD_RUN) flow/post_route.tcl)
 
 final: post3
-	$(call stage,final,flow/final.tcl scripts/write_gds.sh $(SETUP),post3,\
+	$(call stage,final,flow/final.tcl flow/pin_patches.tcl scripts/write_gds.sh $(SETUP),post3,\
 	    $(OPENROAD_RUN) flow/final.tcl && scripts/write_gds.sh)
 
 # ------------------------------------------------------------------------------
 # Flight revision
 # ------------------------------------------------------------------------------
 # Timing ECO on the routed base. It reads the base's sign-off parasitics, so
-# the base sign-off runs first. It runs in two passes with an extraction
-# between them.
+# the base sign-off runs first. It runs in three passes with an extraction
+# before each later pass.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl flow/stuck_nets.tcl flow/extract_corner.tcl $(SETUP) \
+	$(call stage,eco,eco/flight_eco.tcl flow/stuck_nets.tcl flow/pin_patches.tcl flow/extract_corner.tcl $(SETUP) \
 	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
-	    export POST_INPUT=eco1 POST_STAGE=eco && \
+	    export POST_STAGE=eco && \
 	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \
-	    EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
-	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
-	    ECO_PASS=2 $(OPENROAD_RUN) eco/flight_eco.tcl)
+	    POST_INPUT=eco1 EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    POST_INPUT=eco1 EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    ECO_PASS=2 $(OPENROAD_RUN) eco/flight_eco.tcl && \
+	    POST_INPUT=eco2 EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    POST_INPUT=eco2 EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
+	    ECO_PASS=3 $(OPENROAD_RUN) eco/flight_eco.tcl)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -273,7 +276,7 @@ signoff: signoff-flight
 	! grep -qE '^(FAIL|ERROR)|verdict: (FAIL|OPEN|ERROR)' $(CHECKS)/summary.txt $(FLIGHT_CHECKS)/summary.txt
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 post3 final eco1 eco views scan checks checks_flight four_state power)
+	rm -rf $(addprefix $(BUILD_DIR)/,macros orfs synth floorplan pdn place repair cts groute droute post post2 post3 final eco1 eco2 eco views scan checks checks_flight four_state power)
 
 # ------------------------------------------------------------------------------
 # Pictures

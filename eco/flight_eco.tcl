@@ -5,16 +5,18 @@
 source flow/setup.tcl
 source flow/stuck_nets.tcl
 
-# The ECO runs in two passes. The first repairs on the base's sign-off
-# parasitics and writes eco1/eco1.odb. flow/extract_corner.tcl extracts that
-# database at each corner in sessions of its own, and the second pass
-# repairs what the first pass's new wires and diodes broke, then writes the
-# flight views.
-set eco_pass  [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set eco_dir   $build_dir/eco
-set pass_dir  [expr {$eco_pass == 1 ? "$build_dir/eco1" : $eco_dir}]
-set base_db   $build_dir/final/final.odb
-set input_db  [expr {$eco_pass == 1 ? $base_db : "$build_dir/eco1/eco1.odb"}]
+# The ECO runs in three passes. The first repairs on the base's sign-off
+# parasitics and writes eco1/eco1.odb. flow/extract_corner.tcl extracts each
+# pass's database at each corner in sessions of its own, and the next pass
+# repairs what the new wires and diodes broke. The last pass writes the
+# flight views. In run r20 two passes took the pins over 0.9 ns from 147 to
+# 24 and then to 8 on the kit's max rules.
+set eco_pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set last_pass  3
+set eco_dir    $build_dir/eco
+set pass_dir   [expr {$eco_pass == $last_pass ? $eco_dir : "$build_dir/eco$eco_pass"}]
+set base_db    $build_dir/final/final.odb
+set input_db   [expr {$eco_pass == 1 ? $base_db : "$build_dir/eco[expr {$eco_pass - 1}]/eco[expr {$eco_pass - 1}].odb"}]
 set spef_dir  [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) \
                                                          : "$build_dir/signoff/capoeira_cr/parasitics"}]
 set flight_hold_uncertainty 0.060
@@ -205,8 +207,18 @@ puts "flight_eco: [llength $changed] cells added or resized"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repeaters that repair drops on a long wire can land over a macro or in a
-# blocked gap, and are moved toward the spine first.
+# blocked gap, and are moved toward the spine first. A resized cell keeps its
+# base place there, because a move across a macro is no local move (run r20:
+# two placement buffers in a halo went 443 um).
+set resized {}
+foreach inst $changed {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend resized $inst
+    }
+}
 clear_blockages
+foreach inst $resized { $inst setPlacementStatus PLACED }
 # Each pass moves a cell at most 25 x 10 um where it can, so that the two
 # stay within the local move of 50 x 20 um that the change count allows.
 # Where a resized cell finds no room among locked neighbours, the movable
@@ -436,17 +448,29 @@ route_detailed
 # As in the base's post-route stage, the repair must allow congestion, or the
 # router refuses its guides (DRT-0352). The clock nets keep their wires and
 # stay frozen, so a diode on one stops the stage (ODB-0373).
-for {set round 1} {$round <= 2} {incr round} {
+# The last pass runs four rounds, as the base's post-route stage does, because
+# two left four nets in the second pass of run r20.
+set antenna_rounds [expr {$eco_pass == $last_pass ? 4 : 2}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![check_antennas -report_file $pass_dir/antennas_$round.rpt]} break
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     route_detailed
 }
 check_antennas -report_file $pass_dir/antennas.rpt
 
-if {$eco_pass == 1} {
-    write_db $pass_dir/eco1.odb
+if {$eco_pass < $last_pass} {
+    write_db $pass_dir/eco$eco_pass.odb
     exit
 }
+
+# ------------------------------------------------------------------------------
+# Tie nets and SRAM pin patches
+# ------------------------------------------------------------------------------
+# A rerouted net at a sample bank's pin loses the base's relay or patch, as
+# the 15 NS-metal faults of run r20 showed, so both are made again.
+source flow/pin_patches.tcl
+puts "flight_eco: [relay_tie_routes flight_eco] tie nets relaid at the sample banks' west pins"
+patch_macro_pins $pass_dir/pin_markers.rpt flight_eco
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -31,7 +31,6 @@ except = [
     "place*",                       # placement buffers, resized or moved locally
     "wire*",                        # long-wire buffers, resized or moved locally
     "load_slew*",                   # post-route slew buffers, resized or moved locally
-    "hold*",                        # hold buffers, resized or moved locally
 ]
 reason = "the flight ECO repairs hold and transition by resizing these cells and legalizing them within 50 um, as the flight revision allows"
 
