@@ -37,6 +37,10 @@ its figures at the slow corner. Each run has a record beside this file.
    r19   dd39290 (21) flight ECO,    n/a      n/a        n/a      n/a       52    r18 base, 481 and 131 changes
                       two passes,                                                 before legalization
                       stopped
+   r20   4d3aab8 (22) flight ECO,    +0.284   0          +0.027   n/a       15    r18 base, 857 changed
+                      sign-off                                                    instances
+   r21   1cf578f (23) first post-    -0.350   n/a        n/a      n/a       585   r16 route, 483 changes,
+                      route pass                                                  944 diodes
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -75,8 +79,16 @@ command, DRC as its routing faults; the router's own count after the third
 pass was 224, 204 of them NS-metal markers and 20 on the tie nets, which the
 final stage patches and relays. (21) The flight ECO on the final database of
 r18 with its sign-off parasitics (make eco), stopped in the second pass's
-route; DRC as the first pass's router markers; see the r19 record.
+route; DRC as the first pass's router markers; see the r19 record. (22) The flight ECO on
+the final database of r18 with its sign-off parasitics (make eco), signed
+off with the configuration of commit 9d205c1; WNS, TNS and hold (at ff,
+with 60 ps of uncertainty) from the sign-off command, DRC as its routing
+faults; SIGNOFF FAIL on routing, antenna, DRC and slew.
+(23) A trial of the first post-route pass with its change, in a build
+folder of its own at 7 threads; WNS at ss on the next extraction with the
+kit's max rules, DRC as the router's markers; see the r21 record.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16 and r18 from the sign-off command on the routed and extracted database.
+r16, r18 and r20 from the sign-off command on the routed and extracted
+database, and of r21 from the kit's max rules.

@@ -22,51 +22,65 @@ checkout, so the closing run of the project is still to come. The base is
 not signed off on one target of the plan: the spine, the east gap and the
 west gap are placed above the planned 55% (59.3%, 64.6% and 55.4% on the
 final database), after three floorplans (r11 to r13) that could not bring
-them down inside the frozen outline. Release 1.0 has not been made.
+them down inside the frozen outline.
 
-The flight revision has been built once, as a trial on the r11 base (run
-r14), and its sign-off failed on setup, slew, antennas, routing and the
-frozen check. The ECO has since been rewritten as two passes (run r17, trials
-on the r15 base) and now buffers the nets that repair cannot mend. On the r18
-base (run r19) its passes do not yet converge on transition, and no hand-off
-views of either revision have been built for the record. Every miss stands
-in signoff/pending with its figure and cause, and runs/ has the records.
+The base flow has changed since run r18. Trial r21 found that the
+post-route stage removed wires by hand while the incremental global route
+still counted them as used, so that rerouted nets ran far round them. The
+stage now removes them after that route, which left 34 pins over 1.2 ns
+instead of 284 after the first pass. The base is therefore to be built and
+signed off again from its first post-route pass, and the r18 figures below
+come from the earlier flow.
+
+The flight revision (run r20, the ECO of commit 4d3aab8 on the r18 base)
+gives **SIGNOFF FAIL** for `capoeira_cr_flight`. Setup (+0.284 ns at ss),
+hold at 60 ps (+0.027 ns at ff), the frozen check, equivalence with the
+base RTL, LVS, IR and the bench passed. Nine pins stayed over 0.9 ns (worst
+1.204 ns), four nets over an antenna rule at SRAM inputs, and the base's
+patches at 15 sample-bank pins were lost to the reroute (15 routing and 30
+DRC faults). The own change count found 857 changed instances against an
+allowance of 2,706, but two resized buffers moved 443 um. The ECO now runs
+three passes and makes the base's pin patches again (commit 9d205c1), which
+has not been run yet. Every miss stands in signoff/pending with its figure
+and cause, runs/ has the records, and no hand-off views of either revision
+have been built for the record. Release 1.0 has not been made.
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Base figures come
 from the sign-off command and the own checks on run r18 (flow of commits
 f835068, e3f2d5c and dd39290, RTL of commit cc10aed)
-unless another run is named; r11 is the clean build of commit 0222950. Flight figures come from run r14, the
-flight ECO of commit 27ce375 on the r11 base, signed off with the
-configuration of commit 0222950.
+unless another run is named; r11 is the clean build of commit 0222950.
+Flight figures come from run r20, the flight ECO of commit 4d3aab8 on the
+r18 base, signed off with the configuration of commit 9d205c1, and its own
+checks.
 
-| Target | Specification | Base | Flight (trial) |
+| Target | Specification | Base | Flight (r20) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base |
-| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r11 base plus 289 buffers and 427 diodes |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | -1.089 ns |
-| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | -1.089 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.037 ns at ff, +0.272 ns at ss |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 519 pins over at ss, worst 7.01 ns |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 135 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | not run |
-| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | not run |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | not run |
-| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | not run |
-| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 1,295 of 2,674 changed; 12 moves over 50 x 20 um |
-| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | not run |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.47 mV) |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
+| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r18 base plus 183 buffers and 246 diodes, 349 cells resized; 90,641 placed (583,154 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | +0.284 ns |
+| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | +1.173 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.027 ns at ff, +0.195 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 9 pins over 0.9 ns at ss, worst 1.204 ns: not met |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 129.2 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | 0.589 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | 3.451 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | 0.222 ns worst at the sinks |
+| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | 0.043%, no hold buffer added |
+| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 857 changed of 2,706 allowed; two resized buffers moved 443 and 446 um: own check failed |
+| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.121 of 30.869 mW) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 14 met4 spacing faults; DRC and LVS clean |
-| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 5 nets at SRAM inputs |
-| rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | 46 registers (r11 RTL) |
+| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 15 NS-metal faults at sample-bank pins, 30 m4.1 DRC faults there; LVS clean |
+| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 4 nets at SRAM inputs |
+| rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | pass |
 | Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
 | Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r18) | not run |
 | Four-state gate-level simulation (own check) | passes | pass (r18) | not run |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r18 sign-off) | pass |
-| Mutants | 85% all, 70% control | 96.7% and 80.0% (r18 sign-off) | pass |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r18 sign-off) | pass, 99.7% and 99.7% |
+| Mutants | 85% all, 70% control | 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
 
 ## RTL freeze
 
@@ -144,20 +158,17 @@ The base views were written from the r11 final database as a trial, in about
 six minutes. The change count passed on the r11 database against itself
 (0 changes) and failed, as it must, on a copy with one flop moved 4.6 um and
 one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran to the end
-once, on the r11 base (run r14): 1,295 changed instances against an allowance
-of 2,674, but twelve repeaters moved 443 to 454 um, so the change count
-failed, and the flight sign-off failed on setup, slew, antennas, routing and
-the frozen check. It now runs in two passes with an extraction at the kit's
-corner rules between them (`make eco` builds build/eco1/ and then
-build/eco/), frees only the kinds of cell that repair makes or sizes, and
-gives up changes that find no site within the local move. Its trials on the
-r15 base (run r17) did not reach the end. On the r18 base (run r19) it
-buffers the nets that repair cannot mend, and hold already meets 60 ps, so
-the work is transition alone. Its first pass took 147 pins over 0.9 ns to 0
-on its own estimate (481 changes, 142 given back), but its route left 233
-pins over 0.9 ns on the next extraction, 111 of them at antenna diodes of
-the base, and the run was stopped in the second pass's route. No flight
-database, change count, flight sign-off or flight views exist yet.
+on the r11 base (run r14) and on the r18 base (run r20). In r20 it found
+hold already met at 60 ps, so the work was transition alone: 147 pins over
+0.9 ns on the sign-off's parasitics of r18, against 27 nets that the
+finding R3 report counts on the flow's own extraction (many of the pins are
+antenna diodes on one net). Its two passes took them to 24 and then 8 on
+the kit's max rules, and the sign-off found 9. The ECO now runs three passes
+(`make eco` builds build/eco1/, build/eco2/ and build/eco/), frees only the
+kinds of cell that repair makes or sizes, keeps resized cells in place when
+it clears blockages, gives up changes that find no site within the local
+move, and makes the base's pin patches again. That version has not been run.
+No flight views exist yet.
 
 ## Open items
 
@@ -168,6 +179,8 @@ Open items stand in signoff/pending. Known weaknesses:
   placements of that edge missed (r10, r11, r13). The final stage now adds
   a patch over each such pin (commit 8d1d38b), which left no fault there in
   the r13, r16 and r18 sign-offs, and the GDS with the patches passed DRC.
+  The flight ECO of r20 rerouted 15 of those nets and lost their patches
+  (15 routing and 30 DRC faults), so the ECO now patches them again.
 - The router reaches the sample banks' unused port-1 pins on their die-side
   edge on a met4 track 0.23 um from the banks' obstructions, which gave all
   10 routing faults of r13 and r16. The final stage relays the met4 of those
@@ -182,17 +195,19 @@ Open items stand in signoff/pending. Known weaknesses:
   of repeaters. A floorplan that fixes them beside the pins stopped at the
   repair stage's legalization (r11 trial) and was not kept.
 - Each post-route pass repairs on placement estimates for the nets that it
-  changes, and the router can lead such a net far round a congested part of
-  the spine (r16: placement buffers' nets from 75 fF to 307 fF, a setup path
-  from +0.222 ns to -0.585 ns). The base therefore needs three passes, the
-  third on the second's extracted wires, with buffers on the nets that repair
-  cannot mend and the crossings held to 9.4 ns in the repair (r18). The
-  third pass was not checked by an extraction of its own before the
-  sign-off.
-- The flight ECO's incremental route leads some rerouted nets far longer
-  than before (r19: a derotator flop's net from 106 fF to 577 fF), so its
-  second pass starts with more pins over 0.9 ns than its first. The cause in
-  the incremental global route has not been found.
+  changes, and the router led some of them far round the spine (r16:
+  placement buffers' nets from 75 fF to 307 fF, a setup path from
+  +0.222 ns to -0.585 ns). The base therefore needed three passes (r18).
+  Trial r21 found the main cause: the incremental global route counts every
+  wire as used when it starts, and the stage then removed the wires of about
+  2,500 nets by hand before it ended, so the new routes went round them. With the removal after that route, the
+  first pass left 34 pins over 1.2 ns instead of 284 on the next extraction.
+  The base has not yet been built through all passes with that change.
+- The flight ECO had the same fault (r19: a derotator flop's net from
+  106 fF to 577 fF). With it mended, its second pass started from 24 pins
+  over 0.9 ns instead of 233 and ended at 8 (r20). Nets that a pass does not
+  repair can still lengthen in its route, so the ECO now runs a third pass,
+  which has not been run.
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
