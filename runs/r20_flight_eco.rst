@@ -182,7 +182,11 @@ Commit 9d205c1 changes the ECO as follows. None of it has been run.
 What was not run
 ================
 
-The flight views, the scan shift and four-state simulations of the flight
-netlist and the three-pass ECO were not run. The r18 base was built with
+``flow/views.sh flight`` wrote the twelve flight views from this database
+in about ten minutes (its SDC carries the 60 ps hold uncertainty), and
+``flow/views.sh base`` those of the r18 base. The views were checked only
+for being present and not empty, as the script does. The scan shift and
+four-state simulations of the flight netlist and the three-pass ECO were
+not run. The r18 base was built with
 the post-route stage before the change of trial r21, so this ECO is not on
 the database that the current flow builds.

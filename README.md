@@ -42,8 +42,9 @@ DRC faults). The own change count found 857 changed instances against an
 allowance of 2,706, but two resized buffers moved 443 um. The ECO now runs
 three passes and makes the base's pin patches again (commit 9d205c1), which
 has not been run yet. Every miss stands in signoff/pending with its figure
-and cause, runs/ has the records, and no hand-off views of either revision
-have been built for the record. Release 1.0 has not been made.
+and cause, and runs/ has the records. The hand-off views of both revisions
+were written once by the view script, outside `make signoff`. Release 1.0
+has not been made.
 
 ## Targets and results
 
@@ -168,7 +169,8 @@ the kit's max rules, and the sign-off found 9. The ECO now runs three passes
 kinds of cell that repair makes or sizes, keeps resized cells in place when
 it clears blockages, gives up changes that find no site within the local
 move, and makes the base's pin patches again. That version has not been run.
-No flight views exist yet.
+flow/views.sh wrote every view of the r18 base and of the r20 flight
+database outside `make signoff` (r20 record).
 
 ## Open items
 
