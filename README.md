@@ -162,8 +162,8 @@ one clock buffer resized from clkbuf_8 to clkbuf_4. The ECO ran to the end
 on the r11 base (run r14) and on the r18 base (run r20). In r20 it found
 hold already met at 60 ps, so the work was transition alone: 147 pins over
 0.9 ns on the sign-off's parasitics of r18, against 27 nets that the
-finding R3 report counts on the flow's own extraction (many of the pins are
-antenna diodes on one net). Its two passes took them to 24 and then 8 on
+finding R3 report counts on the flow's own extraction (the report counts
+nets and the ECO pins, and a net with antenna diodes has many pins). Its two passes took them to 24 and then 8 on
 the kit's max rules, and the sign-off found 9. The ECO now runs three passes
 (`make eco` builds build/eco1/, build/eco2/ and build/eco/), frees only the
 kinds of cell that repair makes or sizes, keeps resized cells in place when
