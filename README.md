@@ -230,5 +230,11 @@ Open items stand in signoff/pending. Known weaknesses:
   may not look inside the design, and the mutants are drawn on the RTL without
   its assertions, so no test catches them; three more change no reachable
   state. doc/test_plan.rst gives the reasons.
+- A `make signoff` from an empty build folder runs longer than a working
+  session: the detailed route took 2 to 3 hours (r11, r13), the three
+  post-route passes about 4.5 hours (r16, r18), the base sign-off and own
+  checks about 1.2 hours (r18), and the two-pass ECO 2.6 hours (r20), all
+  at 8 threads. The stages restart from the first whose inputs changed in
+  content, so such a run can go on from a kept build folder.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
