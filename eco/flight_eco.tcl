@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/stuck_nets.tcl
+source eco/long_nets.tcl
 
 # The ECO runs in three passes. The first repairs on the base's sign-off
 # parasitics and writes eco1/eco1.odb. flow/extract_corner.tcl extracts each
@@ -93,20 +94,20 @@ foreach inst [$block getInsts] {
     if {[$master isSequential]} { dict set sequential [$master getName] 1 }
 }
 
-set clock_cells 0
+set clock_cells {}
 foreach name [dict keys $clock_nets] {
     set net [$block findNet $name]
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+        if {[$master isSequential] || [$master isBlock]} continue
         $inst setDoNotTouch 1
-        incr clock_cells
+        dict set clock_cells [$inst getName] 1
     }
 }
 set_dont_use [dict keys $sequential]
-puts "flight_eco: [dict size $clock_nets] clock nets and $clock_cells tree cells dont_touch,\
+puts "flight_eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] tree cells dont_touch,\
       [dict size $sequential] sequential masters dont_use"
 
 # Legalization frees only the buffers and gates that repair makes or sizes,
@@ -114,7 +115,8 @@ puts "flight_eco: [dict size $clock_nets] clock nets and $clock_cells tree cells
 # flight configuration's except list names the kinds that a run changed.
 # Marking the other cells dont_touch is no way to hold them, because repair
 # then stops on the first net that needs a buffer before one (RSZ-3006).
-set movable {_*_ place* wire* load_slew* hold* rebuffer* split* *_driver_buffer_* *_load_buffer_*}
+set movable {_*_ place* wire* load_slew* hold* rebuffer* split* *_driver_buffer_* *_load_buffer_*
+             *_strong_buffer_* *_split_buffer_*}
 
 proc may_move {inst} {
     global movable
@@ -175,8 +177,11 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10
 
 # A routed net far longer than its Steiner estimate keeps its slew through
-# repair (44 pins over 0.9 ns after the first pass of trial r17), so each net
-# still over the limit gets a buffer of its own, which a second repair sizes.
+# repair (44 pins over 0.9 ns after the first pass of trial r17). A long net
+# is split or given a strong driver first, and each net still over the limit
+# then gets a buffer of its own. A second repair sizes them.
+report_check_types -max_slew -violators > $pass_dir/rules_long.txt
+puts "flight_eco: [split_long_nets $pass_dir/rules_long.txt flight$eco_pass $flight_max_transition] buffers on long nets"
 report_check_types -max_slew -violators > $pass_dir/rules_stuck.txt
 puts "flight_eco: [buffer_stuck_nets $pass_dir/rules_stuck.txt flight$eco_pass] buffers on nets that repair left over the limit"
 repair_design -slew_margin 10
@@ -489,8 +494,14 @@ write_def $eco_dir/eco.def
 write_verilog $eco_dir/eco.v
 write_verilog -include_pwr_gnd $eco_dir/eco_pg.v
 
+# The last report uses the kit's max rules with its cut resistances, as the
+# sign-off extracts. The nominal rules read 0.77 ns where the sign-off read
+# 0.93 ns on a far scan-enable load of run r22.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $eco_dir/eco.spef
 read_spef $eco_dir/eco.spef
 
