@@ -134,7 +134,7 @@ post2: post
 # A third pass repairs what the second pass's reroute broke, on parasitics
 # extracted from its wires.
 post3: post2
-	$(call stage,post3,flow/extract_corner.tcl flow/post_route.tcl flow/post_route3.tcl flow/stuck_nets.tcl $(SETUP),post2,\
+	$(call stage,post3,flow/extract_corner.tcl flow/post_route.tcl flow/post_route2.tcl flow/post_route3.tcl flow/stuck_nets.tcl $(SETUP),post2,\
 	    export POST_INPUT=post2 POST_STAGE=post3 POST_PASS_TCL=flow/post_route3.tcl && \
 	    EXTRACT_RULES=max $(OPENROAD_RUN) flow/extract_corner.tcl && \
 	    EXTRACT_RULES=min $(OPENROAD_RUN) flow/extract_corner.tcl && \
@@ -151,7 +151,7 @@ final: post3
 # the base sign-off runs first. It runs in three passes with an extraction
 # before each later pass.
 eco: final
-	$(call stage,eco,eco/flight_eco.tcl flow/stuck_nets.tcl flow/pin_patches.tcl flow/extract_corner.tcl $(SETUP) \
+	$(call stage,eco,eco/flight_eco.tcl eco/long_nets.tcl flow/stuck_nets.tcl flow/pin_patches.tcl flow/extract_corner.tcl $(SETUP) \
 	    $(sort $(wildcard constraints/capoeira_cr_flight.*.sdc)),final,\
 	    export POST_STAGE=eco && \
 	    ECO_PASS=1 $(OPENROAD_RUN) eco/flight_eco.tcl && \

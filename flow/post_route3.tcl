@@ -9,6 +9,13 @@
 set setup_margin 0.2
 source flow/stuck_nets.tcl
 
+# The clock-leaf check of the second pass runs again before this pass's
+# repair. That pass checks its leaves before its own repair, which in run r23
+# resized a sample bank's read register and moved it 23 um, so that its
+# clkdlybuf4s18_1 leaf reached 0.276 ns at ss (167 ps at tt).
+source flow/post_route2.tcl
+rename post_pass_prepare resize_clock_leaves
+
 # ------------------------------------------------------------------------------
 # Crossing paths
 # ------------------------------------------------------------------------------
@@ -17,7 +24,7 @@ source flow/stuck_nets.tcl
 # on one of them, more than the 0.2 ns margin of the other paths.
 proc post_pass_prepare {} {
     global post_dir slew_margin cap_margin
-    read_spef -corner fast $post_dir/routed_min.spef
+    resize_clock_leaves
     set_max_delay 9.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
     set_max_delay 9.4 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
