@@ -13,7 +13,17 @@
 # point in the pin. A rectangle of the pin's own height covers the wire from
 # the track into the pin, so that no notch stays between wire and pin. The
 # extraction reads the wire and not the rectangle.
+
+# The decoder gives no patch rectangle to Tcl (its getRect takes output
+# arguments), so the rectangles are read from the wire's raw data in order:
+# opcode 14 and three operands, the corners relative to the last point.
 proc decode_wire {wire} {
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        lappend rects [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]
+    }
+
     set paths {}
     set path {}
     set decoder [odb::dbWireDecoder]
@@ -27,6 +37,10 @@ proc decode_wire {wire} {
             $odb::dbWireDecoder_POINT { lappend path [list point {*}[$decoder getPoint]] } \
             $odb::dbWireDecoder_POINT_EXT { lappend path [list point_ext {*}[$decoder getPoint_ext]] } \
             $odb::dbWireDecoder_TECH_VIA { lappend path [list via [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT {
+                set rects [lassign $rects rect]
+                lappend path [list rect {*}$rect]
+            } \
             default { return {} }
     }
     if {[llength $path]} { lappend paths $path }
@@ -41,6 +55,7 @@ proc encode_path {encoder path} {
             point     { $encoder addPoint [lindex $item 1] [lindex $item 2] }
             point_ext { $encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3] }
             via       { $encoder addTechVia [lindex $item 1] }
+            rect      { $encoder addRect {*}[lrange $item 1 4] }
         }
     }
 }
@@ -71,7 +86,9 @@ proc relay_tie_routes {label} {
             foreach path $paths {
                 set items [lassign $path layer type]
                 if {$layer eq $met4} {
-                    foreach item $items { lappend met4_points [lrange $item 1 2] }
+                    foreach item $items {
+                        if {[lindex $item 0] in {point point_ext}} { lappend met4_points [lrange $item 1 2] }
+                    }
                     continue
                 }
                 lappend kept $path
