@@ -41,6 +41,10 @@ its figures at the slow corner. Each run has a record beside this file.
                       sign-off                                                    instances
    r21   1cf578f (23) first post-    -0.350   n/a        n/a      n/a       585   r16 route, 483 changes,
                       route pass                                                  944 diodes
+   r22   ff5de96 (24) flight ECO,    +0.279   0          +0.028   n/a       0     r18 base, 904 changed
+                      three passes,                                               instances
+                      sign-off
+   r23   ff5de96 (25) GDS, sign-off  +0.320   0          +0.064   n/a       2     90,080 cells, 578,517 um2
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -87,8 +91,18 @@ faults; SIGNOFF FAIL on routing, antenna, DRC and slew.
 (23) A trial of the first post-route pass with its change, in a build
 folder of its own at 7 threads; WNS at ss on the next extraction with the
 kit's max rules, DRC as the router's markers; see the r21 record.
+(24) A trial of the three-pass flight ECO on a copy of the r18 final
+database and its sign-off parasitics, in a build folder of its own at 7
+threads, signed off with the configuration of the same commit; WNS, TNS and
+hold (at ff, with 60 ps of uncertainty) from the sign-off command, DRC as
+its routing faults; SIGNOFF FAIL on 4 pins over 0.9 ns and on three stale
+pending rows. (25) From the detailed route of r16: the three post-route
+passes with the late wire removal, the final stage and the sign-off (make
+signoff in the kept build folder); WNS, TNS and hold from the sign-off
+command, DRC as its routing faults; SIGNOFF FAIL on 3 clock pins over
+150 ps at tt and 2 met4 spacing faults at a tie net.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18 and r20 from the sign-off command on the routed and extracted
-database, and of r21 from the kit's max rules.
+r16, r18, r20, r22 and r23 from the sign-off command on the routed and
+extracted database, and of r21 from the kit's max rules.

@@ -4,34 +4,34 @@ capoeira_cr,bench_busy_start_ns,227009
 capoeira_cr,bench_idle_end_ns,642403
 capoeira_cr,bench_idle_start_ns,620403
 capoeira_cr,bench_iteration_cycles,7358
-capoeira_cr,cell_area_um2,579168
+capoeira_cr,cell_area_um2,578517
 capoeira_cr,core_area_um2,3.12337e+06
 capoeira_cr,die_area_um2,3.19955e+06
-capoeira_cr,excepted_endpoints,800
+capoeira_cr,excepted_endpoints,814
 capoeira_cr,exceptions,16
-capoeira_cr,hold_slack_ns,0.05163
+capoeira_cr,hold_slack_ns,0.064406
 capoeira_cr,max_delays_ns,10
 capoeira_cr,period_ns,12.658
-capoeira_cr,power_mw,83.6833
-capoeira_cr,setup_slack_ns,0.260299
+capoeira_cr,power_mw,83.5721
+capoeira_cr,setup_slack_ns,0.320245
 capoeira_cr,synth_cells,80327
-capoeira_cr,timed_endpoints,29827
-capoeira_cr,wire_length_um,2.86033e+06
+capoeira_cr,timed_endpoints,29834
+capoeira_cr,wire_length_um,2.82753e+06
 capoeira_cr_flight,bench_busy_end_ns,413284
 capoeira_cr_flight,bench_busy_start_ns,227009
 capoeira_cr_flight,bench_idle_end_ns,642403
 capoeira_cr_flight,bench_idle_start_ns,620403
 capoeira_cr_flight,bench_iteration_cycles,7358
-capoeira_cr_flight,cell_area_um2,583154
+capoeira_cr_flight,cell_area_um2,583347
 capoeira_cr_flight,core_area_um2,3.12337e+06
 capoeira_cr_flight,die_area_um2,3.19955e+06
 capoeira_cr_flight,excepted_endpoints,800
 capoeira_cr_flight,exceptions,16
-capoeira_cr_flight,hold_slack_ns,0.02656
+capoeira_cr_flight,hold_slack_ns,0.027554
 capoeira_cr_flight,max_delays_ns,10
 capoeira_cr_flight,period_ns,12.658
-capoeira_cr_flight,power_mw,83.8267
-capoeira_cr_flight,setup_slack_ns,0.284112
+capoeira_cr_flight,power_mw,83.8437
+capoeira_cr_flight,setup_slack_ns,0.278987
 capoeira_cr_flight,synth_cells,80327
 capoeira_cr_flight,timed_endpoints,29827
-capoeira_cr_flight,wire_length_um,2.86076e+06
+capoeira_cr_flight,wire_length_um,2.86324e+06

@@ -26,25 +26,30 @@ them down inside the frozen outline.
 
 The base flow has changed since run r18. Trial r21 found that the
 post-route stage removed wires by hand while the incremental global route
-still counted them as used, so that rerouted nets ran far round them. The
-stage now removes them after that route, which left 34 pins over 1.2 ns
-instead of 284 after the first pass. The base is therefore to be built and
-signed off again from its first post-route pass, and the r18 figures below
-come from the earlier flow.
+still counted them as used, so that rerouted nets ran far round them. Run
+r23 built the base again from its first post-route pass with the removal
+after that route. Its passes started from far fewer violations (36 pins over
+1.2 ns before the second pass instead of 284), and its sign-off passed
+setup, hold, slew, antennas, DRC and LVS, but gave **SIGNOFF FAIL** on two
+items. Three register clock pins reached 167 ps at tt, because the second
+pass resized and moved a flop after its clock-leaf check, and one tie net at
+a sample bank's west pins kept two met4 spacing faults, because its route
+holds a router patch that the final stage's relay cannot read back. The
+third pass now checks the clock leaves again (not yet run), and the tie-net
+relay is still open. The r18 figures below come from the earlier flow.
 
-The flight revision (run r20, the ECO of commit 4d3aab8 on the r18 base)
-gives **SIGNOFF FAIL** for `capoeira_cr_flight`. Setup (+0.284 ns at ss),
-hold at 60 ps (+0.027 ns at ff), the frozen check, equivalence with the
-base RTL, LVS, IR and the bench passed. Nine pins stayed over 0.9 ns (worst
-1.204 ns), four nets over an antenna rule at SRAM inputs, and the base's
-patches at 15 sample-bank pins were lost to the reroute (15 routing and 30
-DRC faults). The own change count found 857 changed instances against an
-allowance of 2,706, but two resized buffers moved 443 um. The ECO now runs
-three passes and makes the base's pin patches again (commit 9d205c1), which
-has not been run yet. Every miss stands in signoff/pending with its figure
-and cause, and runs/ has the records. The hand-off views of both revisions
-were written once by the view script, outside `make signoff`. Release 1.0
-has not been made.
+The flight revision was last signed off as trial r22, the three-pass ECO of
+commit ff5de96 on a copy of the r18 base. It gives **SIGNOFF FAIL** for
+`capoeira_cr_flight` on four pins over 0.9 ns (worst 0.979 ns) on two long
+nets, and on the three pending rows of r20 that no longer matched a fault.
+Setup (+0.279 ns at ss), hold at 60 ps (+0.028 ns at ff), antennas,
+routing, DRC, LVS, the frozen check, equivalence with the base RTL, IR and
+the bench passed, and the own change count passed with 904 changed
+instances against 2,706. The ECO now gives a long net a strong driver or
+splits it instead of buffering its loads (eco/long_nets.tcl), which has run
+only in a trial of its last pass. Every miss stands in signoff/pending with
+its figure and cause, and runs/ has the records. Release 1.0 has not been
+made.
 
 ## Targets and results
 
@@ -52,29 +57,29 @@ Each figure names the run that gave it (runs/runs.rst). Base figures come
 from the sign-off command and the own checks on run r18 (flow of commits
 f835068, e3f2d5c and dd39290, RTL of commit cc10aed)
 unless another run is named; r11 is the clean build of commit 0222950.
-Flight figures come from run r20, the flight ECO of commit 4d3aab8 on the
-r18 base, signed off with the configuration of commit 9d205c1, and its own
-checks.
+Flight figures come from trial r22, the flight ECO of commit ff5de96 on a
+copy of the r18 base, its sign-off with the configuration of the same commit,
+and its own checks.
 
-| Target | Specification | Base | Flight (r20) |
+| Target | Specification | Base | Flight (trial r22) |
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r18 base plus 183 buffers and 246 diodes, 349 cells resized; 90,641 placed (583,154 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | +0.284 ns |
-| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | +1.173 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.027 ns at ff, +0.195 ns at ss, with 60 ps |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 9 pins over 0.9 ns at ss, worst 1.204 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 129.2 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | 0.589 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | 3.451 ns |
+| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | +0.279 ns |
+| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | +1.181 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 130.1 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | 0.602 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | 3.448 ns |
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | 0.222 ns worst at the sinks |
 | Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | 0.043%, no hold buffer added |
-| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 857 changed of 2,706 allowed; two resized buffers moved 443 and 446 um: own check failed |
-| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.121 of 30.869 mW) |
+| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
+| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.121 of 30.869 mW) on r20; not finished on r22 |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 15 NS-metal faults at sample-bank pins, 30 m4.1 DRC faults there; LVS clean |
-| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 4 nets at SRAM inputs |
+| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 0 faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 0 nets |
 | rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | pass |
 | Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
@@ -168,7 +173,12 @@ the kit's max rules, and the sign-off found 9. The ECO now runs three passes
 (`make eco` builds build/eco1/, build/eco2/ and build/eco/), frees only the
 kinds of cell that repair makes or sizes, keeps resized cells in place when
 it clears blockages, gives up changes that find no site within the local
-move, and makes the base's pin patches again. That version has not been run.
+move, and makes the base's pin patches again. Trial r22 ran that version on
+a copy of the r18 base in 4 hours 9 minutes at 7 threads: 147, 22 and 17
+pins over 0.9 ns before its passes, and four left at sign-off on two long
+nets, whose loads each pass had buffered to no effect. The ECO now gives
+such a net a strong driver or a buffer halfway along it, and its last
+report extracts with the sign-off's rules.
 flow/views.sh wrote every view of the r18 base and of the r20 flight
 database outside `make signoff` (r20 record).
 
@@ -182,12 +192,15 @@ Open items stand in signoff/pending. Known weaknesses:
   a patch over each such pin (commit 8d1d38b), which left no fault there in
   the r13, r16 and r18 sign-offs, and the GDS with the patches passed DRC.
   The flight ECO of r20 rerouted 15 of those nets and lost their patches
-  (15 routing and 30 DRC faults), so the ECO now patches them again.
+  (15 routing and 30 DRC faults). The ECO now patches them again, which
+  left no fault there in trial r22.
 - The router reaches the sample banks' unused port-1 pins on their die-side
   edge on a met4 track 0.23 um from the banks' obstructions, which gave all
   10 routing faults of r13 and r16. The final stage relays the met4 of those
   six tie nets along each pin's centre line (r18: 0 faults). This is a wire
   edit after the router, so the router's own marker report still lists them.
+  In r23 one of them ended in a router patch rectangle, which the relay
+  cannot decode, and kept its two faults.
 - One spot at the east core edge (x 2,069 to 2,074 um, y 531 to 537 um), in the
   first derotator lane's gain multiplier, holds the router's last met1 and
   met2 markers and took 25 to 45 minutes an iteration in r13. The post-route
@@ -204,12 +217,12 @@ Open items stand in signoff/pending. Known weaknesses:
   wire as used when it starts, and the stage then removed the wires of about
   2,500 nets by hand before it ended, so the new routes went round them. With the removal after that route, the
   first pass left 34 pins over 1.2 ns instead of 284 on the next extraction.
-  The base has not yet been built through all passes with that change.
+  Run r23 built the base through all three passes with that change.
 - The flight ECO had the same fault (r19: a derotator flop's net from
   106 fF to 577 fF). With it mended, its second pass started from 24 pins
   over 0.9 ns instead of 233 and ended at 8 (r20). Nets that a pass does not
-  repair can still lengthen in its route, so the ECO now runs a third pass,
-  which has not been run.
+  repair can still lengthen in its route, so the ECO now runs a third pass
+  (r22: 17 pins before it, 4 at sign-off).
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
@@ -220,7 +233,9 @@ Open items stand in signoff/pending. Known weaknesses:
 - The three-level clock tree meets both tree targets on the final database
   (3.461 ns, 0.587 ns at ss in r18). Its delay trim had sized three leaves
   on placement estimates that routing took past 150 ps at tt; the second
-  post-route pass resizes such leaves (r16, r18: clocks check passed).
+  post-route pass resizes such leaves (r16, r18: clocks check passed). In
+  r23 that pass's own repair moved a flop after the check and left one leaf
+  at 167 ps at tt, so the third pass now checks the leaves again.
 - The spine and the east gap reach 57 to 62% after placement, over the
   planned 55%, because the read channels and the row gaps hold no logic. The
   routability mode of the placer, which the RTL of commit cc10aed needs to
@@ -233,8 +248,9 @@ Open items stand in signoff/pending. Known weaknesses:
 - A `make signoff` from an empty build folder runs longer than a working
   session: the detailed route took 2 to 3 hours (r11, r13), the three
   post-route passes about 4.5 hours (r16, r18), the base sign-off and own
-  checks about 1.2 hours (r18), and the two-pass ECO 2.6 hours (r20), all
-  at 8 threads. The stages restart from the first whose inputs changed in
+  checks about 1.2 hours (r18), and the three-pass ECO about 4 hours (r22),
+  all at 7 or 8 threads. In r23 the three passes took 4 hours 36 minutes.
+  The stages restart from the first whose inputs changed in
   content, so such a run can go on from a kept build folder.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
