@@ -114,6 +114,7 @@ Table 2 gives the own checks of the flight trial.
    Clock report at ff             clk_core skew 0.241 ns                    pass
    Clock-net transition           0.222 ns worst at the sinks               pass
    Hold-buffer area               0.043%, no hold buffer added              pass
+   Idle power                     10.1% (3.122 of 30.887 mW)                pass
    Changed instances              904 against 2,706                         pass
    ============================== ========================================= ======
 
@@ -146,5 +147,4 @@ What was not run
 ================
 
 The scan shift and four-state simulations of the flight netlist were not
-run, and the idle-power simulation had not finished when this record was
-written. The views were not written from this database.
+run. The views were not written from this database.

@@ -75,7 +75,7 @@ and its own checks.
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | 0.222 ns worst at the sinks |
 | Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | 0.043%, no hold buffer added |
 | Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
-| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.121 of 30.869 mW) on r20; not finished on r22 |
+| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.122 of 30.887 mW) |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
 | Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 0 faults; DRC and LVS clean |
