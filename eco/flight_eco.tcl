@@ -173,8 +173,12 @@ global_route -start_incremental
 # Nets that the repair creates or changes are estimated from placement, and
 # the others keep their extracted parasitics. Without an estimate the new
 # buffers were sized for bare pins, and their routed nets reached 11.8 ns.
+# The last pass has no later pass to mend its own new nets, so it repairs
+# with a wider margin. In trial r22 a scan-enable net that it made at 0.81 ns
+# on its estimate reached 0.96 ns routed.
 est::set_parasitics_src placement
-repair_design -slew_margin 10
+set slew_margin [expr {$eco_pass == $last_pass ? 20 : 10}]
+repair_design -slew_margin $slew_margin
 
 # A routed net far longer than its Steiner estimate keeps its slew through
 # repair (44 pins over 0.9 ns after the first pass of trial r17). A long net
@@ -184,7 +188,7 @@ report_check_types -max_slew -violators > $pass_dir/rules_long.txt
 puts "flight_eco: [split_long_nets $pass_dir/rules_long.txt flight$eco_pass $flight_max_transition] buffers on long nets"
 report_check_types -max_slew -violators > $pass_dir/rules_stuck.txt
 puts "flight_eco: [buffer_stuck_nets $pass_dir/rules_stuck.txt flight$eco_pass] buffers on nets that repair left over the limit"
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
