@@ -143,6 +143,24 @@ which splits the wire. The ECO's last report now extracts with the max rules
 and cut resistances that the sign-off uses. The pending rows for antenna,
 routing, DRC and the change count are removed.
 
+A trial of the last pass alone with eco/long_nets.tcl, on the second
+pass's database of r22 at 4 threads, gave net6165 a buf_12 beside its
+driver, and the net left the list. Its last report, now on the sign-off's
+rules, counted 5 pins over 0.9 ns, all on net7848: ``load_slew1027/A`` at
+0.96 ns and four scan-enable pins at 0.90 to 0.91 ns. The pass's own repair
+had made that net with ``wire7925`` at 0.81 ns on its placement estimate,
+so the split found nothing to split. The last pass now repairs with a 20%
+slew margin instead of 10% (commit 3ab2379), because no later pass mends
+the nets that it makes. That version has not been run to the end.
+
+.. code-block:: text
+
+   split_long_nets: strong buffer at the driver place6182/X of net6165, 748.3 26.0 um
+   flight_eco: 6 tie nets relaid at the sample banks' west pins
+   flight_eco: 15 router markers along the macro edges, 15 pins patched
+   flight_eco: after  setup slow worst   0.269 ns
+   flight_eco: after  max transition over 0.9 ns: 5 pins
+
 What was not run
 ================
 
