@@ -45,6 +45,7 @@ its figures at the slow corner. Each run has a record beside this file.
                       three passes,                                               instances
                       sign-off
    r23   ff5de96 (25) GDS, sign-off  +0.320   0          +0.064   n/a       2     90,080 cells, 578,517 um2
+   r24   ff21384 (26) GDS, sign-off  +0.322   0          +0.064   n/a       0     90,080 cells, 578,519 um2
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -100,9 +101,14 @@ pending rows. (25) From the detailed route of r16: the three post-route
 passes with the late wire removal, the final stage and the sign-off (make
 signoff in the kept build folder); WNS, TNS and hold from the sign-off
 command, DRC as its routing faults; SIGNOFF FAIL on 3 clock pins over
-150 ps at tt and 2 met4 spacing faults at a tie net.
+150 ps at tt and 2 met4 spacing faults at a tie net. (26) From the second
+pass of r23: the third pass with the clock-leaf check, the final stage with
+the tie-net relay of patch rectangles and the sign-off (make signoff in the
+kept build folder); WNS, TNS and hold from the sign-off command, DRC as its
+routing faults; every check passed, and the first run failed only on the
+two stale pending rows of r23.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18, r20, r22 and r23 from the sign-off command on the routed and
+r16, r18, r20 and r22 to r24 from the sign-off command on the routed and
 extracted database, and of r21 from the kit's max rules.

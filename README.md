@@ -34,9 +34,14 @@ setup, hold, slew, antennas, DRC and LVS, but gave **SIGNOFF FAIL** on two
 items. Three register clock pins reached 167 ps at tt, because the second
 pass resized and moved a flop after its clock-leaf check, and one tie net at
 a sample bank's west pins kept two met4 spacing faults, because its route
-holds a router patch that the final stage's relay cannot read back. The
-third pass now checks the clock leaves again (not yet run), and the tie-net
-relay is still open. The r18 figures below come from the earlier flow.
+holds a router patch that the final stage's relay cannot read back. Run
+r24 built the third pass and the final stage again with both mended (the
+third pass checks the clock leaves again, and the relay reads the router's
+patch rectangles). Its sign-off passed every check, clocks (128.1 ps) and
+routing (0 faults) included, and failed only on the two pending rows of r23
+that no longer matched a fault. With those rows removed, the sign-off is
+being run again on the same database. The r18 figures below come from the
+earlier flow.
 
 The flight revision was last signed off as trial r22, the three-pass ECO of
 commit ff5de96 on a copy of the r18 base. It gives **SIGNOFF FAIL** for
