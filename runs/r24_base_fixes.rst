@@ -38,7 +38,12 @@ Sign-off
 The first sign-off run failed only on the two pending rows of r23, which
 no longer matched a fault. Every other check passed, clocks and routing
 included. The rows were removed and the sign-off was run again on the same
-database (its result is added below when it ends).
+database, which gave **SIGNOFF PASS** for ``capoeira_cr`` in both modes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2738 s
+   SIGNOFF PASS capoeira_cr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. code-block:: text
 

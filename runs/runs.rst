@@ -106,7 +106,8 @@ pass of r23: the third pass with the clock-leaf check, the final stage with
 the tie-net relay of patch rectangles and the sign-off (make signoff in the
 kept build folder); WNS, TNS and hold from the sign-off command, DRC as its
 routing faults; every check passed, and the first run failed only on the
-two stale pending rows of r23.
+two stale pending rows of r23, and the second, with them removed, gave
+SIGNOFF PASS.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,

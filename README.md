@@ -8,40 +8,31 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r18](runs/r18_final.png)
+![Final layout, run r24](runs/r24_final.png)
 
 The engineering-model revision gives **SIGNOFF PASS** for `capoeira_cr` in
-both modes (run r18): setup, hold, slew, load, routing, antennas, DRC, LVS,
+both modes (run r24): setup, hold, slew, load, routing, antennas, DRC, LVS,
 equivalence, the rtl check, IR, power, the clocks check, the gate-level
-simulations, coverage and mutants all passed, and every own check passed,
-the floorplan check with its three density items open.
-The run built the RTL of commit cc10aed with the flow of commit dd39290, from
-the cached stages up to the second post-route pass, whose inputs had not
-changed since run r16. It was not a build from a clean
-checkout, so the closing run of the project is still to come. The base is
-not signed off on one target of the plan: the spine, the east gap and the
-west gap are placed above the planned 55% (59.3%, 64.6% and 55.4% on the
-final database), after three floorplans (r11 to r13) that could not bring
-them down inside the frozen outline.
+simulations, coverage and mutants all passed. The run built the flow of
+commit ff21384 from the kept stages up to the second post-route pass, whose
+inputs had not changed since run r23, so it was not a build from a clean
+checkout, and the closing run of the project is still to come. The clock
+report, the hold-buffer area, the finding R3 report and the floorplan check
+passed on it, and the scan shift, four-state and idle-power simulations
+were not run on it (they passed on r18). The base is not signed off on one
+target of the plan: the spine, the east gap and the west gap are placed
+above the planned 55% (59.3%, 64.5% and 56.0% on the final database), after
+three floorplans (r11 to r13) that could not bring them down inside the
+frozen outline.
 
-The base flow has changed since run r18. Trial r21 found that the
-post-route stage removed wires by hand while the incremental global route
-still counted them as used, so that rerouted nets ran far round them. Run
-r23 built the base again from its first post-route pass with the removal
-after that route. Its passes started from far fewer violations (36 pins over
-1.2 ns before the second pass instead of 284), and its sign-off passed
-setup, hold, slew, antennas, DRC and LVS, but gave **SIGNOFF FAIL** on two
-items. Three register clock pins reached 167 ps at tt, because the second
-pass resized and moved a flop after its clock-leaf check, and one tie net at
-a sample bank's west pins kept two met4 spacing faults, because its route
-holds a router patch that the final stage's relay cannot read back. Run
-r24 built the third pass and the final stage again with both mended (the
-third pass checks the clock leaves again, and the relay reads the router's
-patch rectangles). Its sign-off passed every check, clocks (128.1 ps) and
-routing (0 faults) included, and failed only on the two pending rows of r23
-that no longer matched a fault. With those rows removed, the sign-off is
-being run again on the same database. The r18 figures below come from the
-earlier flow.
+Run r24 is the first base built with the post-route stage of trial r21,
+which removes the wires of the nets beside a changed cell after the
+incremental global route rather than before it, so that rerouted nets no
+longer run round wires that the router still counts. Its second pass
+started from 36 pins over 1.2 ns instead of 284. Run r23, the same build
+before two fixes, failed on three clock pins (167 ps at tt) and two met4
+spacing faults at a tie net. The base figures in the table below come from
+r18, the earlier flow, unless r24 is named.
 
 The flight revision was last signed off as trial r22, the three-pass ECO of
 commit ff5de96 on a copy of the r18 base. It gives **SIGNOFF FAIL** for
@@ -70,20 +61,20 @@ and its own checks.
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
 | Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.260 ns (r18); -0.585 ns (r16); +0.098 ns (r11) | +0.279 ns |
-| Shift mode, setup at ss | no negative slack | +0.260 ns, the same register-port path (r18); -0.585 ns (r16) | +1.181 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.052 ns at ff, +0.234 ns at ss (r18) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.322 ns (r24); +0.260 ns (r18); -0.585 ns (r16) | +0.279 ns |
+| Shift mode, setup at ss | no negative slack | +0.512 ns (r24); +0.260 ns (r18) | +1.181 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.064 ns at ff, +0.231 ns at ss (r24); +0.052 ns at ff (r18) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
 | Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.8 ps (r18); 3 of 6,179 over in r13 | pass, 130.1 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.587 ns (r18) | 0.602 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.461 ns (r18) | 3.448 ns |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.1 ps (r24); 167.2 ps in r23 | pass, 130.1 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.597 ns (r24); 0.587 ns (r18) | 0.602 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.455 ns (r24); 3.461 ns (r18) | 3.448 ns |
 | Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | 0.222 ns worst at the sinks |
-| Hold buffers | under 8% of cell area | 0.043% (250.2 um2) (r18) | 0.043%, no hold buffer added |
+| Hold buffers | under 8% of cell area | 0.045% (260.2 um2) (r24); 0.043% (r18) | 0.043%, no hold buffer added |
 | Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
 | Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.122 of 30.887 mW) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r18) | 0.30% (5.45 mV) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r24, r18) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 0 faults; DRC and LVS clean (r18); 10 met4 spacing faults in r16 | 0 faults; DRC and LVS clean |
+| Routing | no violation | 0 faults; DRC and LVS clean (r24, r18); 2 met4 spacing faults in r23 | 0 faults; DRC and LVS clean |
 | Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 0 nets |
 | rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | pass |
 | Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
