@@ -167,7 +167,8 @@ these steps:
    8).
 #. Register update. FREQ, PHASE and PEAK are written in one ``clk_core`` cycle,
    each tagged with i and the burst number, and IRQ_STATUS.ESTIMATE is set in the
-   same cycle. This happens before the first beat of the output pass.
+   same cycle. This happens before ``dec_out_valid`` rises for the first beat of
+   the output pass.
 #. Output pass. The burst is sent corrected by F and P.
 
 The soft phase of iteration i begins only after the last beat of iteration i-1
@@ -237,7 +238,8 @@ Iteration cycle budget
 ----------------------
 
 One iteration of a full burst (L = 1,024) must take at most 8,000 ``clk_core``
-cycles at LANES = 2, which is 101 us at 79 MHz. The figure is measured with
+cycles at LANES = 2, which is 101 us at 79 MHz, and at most 9,500 at LANES = 1.
+The figure is measured with
 ``dec_in_valid`` high from the first symbol of the soft phase to the last and
 ``dec_out_ready`` always high. It is the number of rising edges of ``clk_core``
 from the edge that accepts the first soft symbol of iteration i to the edge that
@@ -270,7 +272,8 @@ transfer. The block carries on in every case.
    |                                  | samples without ``smp_first``, which are       |                |
    |                                  | dropped as above.                              |                |
    +----------------------------------+------------------------------------------------+----------------+
-   | Soft phase with R < L or R > L   | As in Table 2.                                 | SOFT_ERROR     |
+   | Soft phase with R < L or R > L   | As in Table 2. The offending transfer is the   | SOFT_ERROR     |
+   |                                  | symbol with ``dec_in_last``.                   |                |
    +----------------------------------+------------------------------------------------+----------------+
    | Read of an unmapped address      | Returns 0 and is acknowledged.                 | none           |
    +----------------------------------+------------------------------------------------+----------------+
@@ -334,8 +337,9 @@ Table 6 gives the fields. Bits not listed are reserved.
    STATUS      [1]      OPEN          RO      0      A burst is being received, from its first
                                                      sample until it closes or is discarded
 
-   STATUS      [7:4]    ITERATION     RO      0      Set to 0 when a burst closes and to i when
-                                                     the soft phase of iteration i begins
+   STATUS      [7:4]    ITERATION     RO      0      Set to 0 when a burst closes and to i at
+                                                     the edge that transfers the last beat of
+                                                     iteration i-1
 
    STATUS      [11:8]   COUNT         RO      0      C of the stored burst
 
@@ -392,8 +396,9 @@ Interrupt
 
 ``reg_irq`` is high while any IRQ_STATUS bit is set together with its enable.
 The OR is formed in ``clk_core``, passed through a two-flop synchronizer into
-``clk_reg`` and sent from a ``clk_reg`` flop, so it follows a change of
-IRQ_STATUS or IRQ_ENABLE about three ``clk_reg`` cycles later.
+``clk_reg`` and sent from a ``clk_reg`` flop. It follows a change of IRQ_STATUS
+or IRQ_ENABLE at the second to fourth rising edge of ``clk_reg`` after the
+change, or after the ``clk_reg`` side leaves reset.
 
 Register port handshake
 =======================
@@ -401,6 +406,7 @@ Register port handshake
 The north port runs a four-phase handshake on ``clk_reg``:
 
 #. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
+   ``reg_req``. It may change them in the same cycle in which it raises
    ``reg_req``. It holds all four steady while ``reg_req`` is high.
 #. The block carries out the access in ``clk_core`` and raises ``reg_ack``. After
    a read, ``reg_rdata`` is valid from the same edge.
@@ -457,7 +463,7 @@ port.
    | that bit                           |                                                              |
    +------------------------------------+--------------------------------------------------------------+
    | Write to IRQ_ENABLE while          | The order is free. ``reg_irq`` follows the new OR of both    |
-   | IRQ_STATUS changes                 | within about three ``clk_reg`` cycles.                       |
+   | IRQ_STATUS changes                 | as section 4.3 gives.                                        |
    +------------------------------------+--------------------------------------------------------------+
    | Sample offered while a burst is    | ``smp_ready`` stays low and the sample waits until the       |
    | stored                             | stored burst is released after its last iteration.           |
@@ -486,6 +492,9 @@ asserted asynchronously and released through a two-flop synchronizer clocked in
 that domain, so the domain leaves reset at the second rising edge of its clock
 after the pin rises. With ``test_mode`` = 1 the synchronizer is bypassed and the
 pin acts directly. Both clocks must keep running while either reset is asserted.
+In functional mode the block is specified with both clocks at the frequencies
+of Table 1, at any phase to each other. Out of reset, ``clk_reg`` may stop
+between register transfers.
 
 No port accepts a transfer while the logic behind it is in reset. ``smp_ready``,
 ``dec_in_ready`` and ``dec_out_valid`` are 0 while the ``clk_core`` domain is in
@@ -497,7 +506,8 @@ both sides are out of reset.
 Table 8 gives the earliest edges at which the west and north ports act after
 their reset pin rises. Edge n is the n-th rising edge of the port's clock after
 the pin rises. The synchronizer takes edges 1 and 2, so the logic behind the port
-runs from edge 3. No port acts at an earlier edge.
+runs from edge 3. No port acts at an earlier edge. The ``test_mode`` = 1 column
+holds in scan test. Functional operation needs ``test_mode`` = 0.
 
 .. table:: Table 8. Earliest port activity after reset release
 
@@ -578,10 +588,10 @@ Table 10 gives what each reset does when it is asserted alone.
    +------------------+--------------------------------------+--------------------------------------+
    | North port       | ``reg_rdata`` holds its value. A     | ``reg_ack``, ``reg_rdata`` and       |
    |                  | transfer in flight ends as in Table  | ``reg_irq`` are 0 during reset.      |
-   |                  | 11. ``reg_irq`` falls about three    | After release ``reg_irq`` shows the  |
-   |                  | ``clk_reg`` cycles after the         | core's interrupt again within about  |
-   |                  | assertion, because IRQ_STATUS is     | three ``clk_reg`` cycles. A transfer |
-   |                  | cleared.                             | in flight ends as in Table 11.       |
+   |                  | 11. ``reg_irq`` falls as section 4.3 | After release ``reg_irq`` shows the  |
+   |                  | gives after the assertion, because   | core's interrupt again as section    |
+   |                  | IRQ_STATUS is cleared.               | 4.3 gives. A transfer in flight ends |
+   |                  |                                      | as in Table 11.                      |
    +------------------+--------------------------------------+--------------------------------------+
 
 After ``rst_core_n``, a west source that carries on with an open burst delivers
