@@ -58,8 +58,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # without its surroundings, for 38% more cells and 1.5 ns more delay.
 export SYNTH_HIERARCHICAL = 0
 
-# The delay-oriented ABC script, no Yosys-level ABC pass and no full-adder
-# cell map: with the stock adder map the sums become slow ripple chains.
+# The area-oriented ABC script, which run r01 chose on measured figures, with
+# no Yosys-level ABC pass and no full-adder cell map. The stock adder map turns
+# the sums into slow ripple chains.
 export ABC_AREA       = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc

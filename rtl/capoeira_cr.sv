@@ -157,8 +157,9 @@ module capoeira_cr #(
     logic        burst_done;
     logic        store_full;
     logic        burst_open;
-    logic        burst_close;
+    logic        burst_closing;
     logic [10:0] closing_length;
+    logic        burst_close;
     logic        sample_error;
     logic        sample_write_enable;
     logic        sample_write_bank;
@@ -177,8 +178,9 @@ module capoeira_cr #(
         .store_release  (burst_done),
         .store_full     (store_full),
         .burst_open     (burst_open),
-        .burst_close    (burst_close),
+        .burst_closing  (burst_closing),
         .closing_length (closing_length),
+        .burst_close    (burst_close),
         .sample_error   (sample_error),
         .write_enable   (sample_write_enable),
         .write_bank     (sample_write_bank),
@@ -296,8 +298,9 @@ module capoeira_cr #(
         .clk                (clk_core),
         .rst_n              (core_rst_n),
         .sample_transfer    (sample_transfer),
-        .burst_close        (burst_close),
+        .burst_closing      (burst_closing),
         .closing_length     (closing_length),
+        .burst_close        (burst_close),
         .iterations         (iterations),
         .burst_done         (burst_done),
         .iteration          (iteration),

@@ -15,8 +15,9 @@ module sample_intake (
     input  logic        store_release,
     output logic        store_full,
     output logic        burst_open,
-    output logic        burst_close,
+    output logic        burst_closing,
     output logic [10:0] closing_length,
+    output logic        burst_close,
     output logic        sample_error,
 
     output logic        write_enable,
@@ -35,8 +36,7 @@ module sample_intake (
     logic       write_now;
     logic [9:0] sample_count;
     logic [9:0] sample_index;
-    logic       close_now;
-    logic       error_now;
+    logic       count_full;
     logic       store_full_next;
 
     assign transfer       = smp_valid & smp_ready;
@@ -46,40 +46,38 @@ module sample_intake (
     assign write_now      = start_burst | continue_burst;
     assign sample_index   = start_burst ? 10'd0 : sample_count;
 
+    // Close, length and errors act at the edge of their own transfer, so
+    // they are taken from the port and prepared from registered counts.
+    assign count_full = ~smp_first & (sample_count == 10'd1023);
+
     // The 1024th sample closes the burst even without smp_last
-    assign close_now = write_now & (smp_last | (sample_index == 10'd1023));
+    assign burst_closing  = write_now & (smp_last | count_full);
+    assign closing_length = smp_first ? 11'd1 : {1'b0, sample_count} + 11'd1;
 
-    assign error_now = (start_burst & burst_open)
-                     | stray_sample
-                     | (write_now & ~smp_last & (sample_index == 10'd1023));
+    assign sample_error = (start_burst & burst_open)
+                        | stray_sample
+                        | (write_now & ~smp_last & count_full);
 
-    assign store_full_next = (store_full & ~store_release) | close_now;
+    assign store_full_next = (store_full & ~store_release) | burst_closing;
 
     // ------------------------------------------------------------------------
     // Burst state
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            smp_ready      <= 1'b0;
-            store_full     <= 1'b0;
-            burst_open     <= 1'b0;
-            burst_close    <= 1'b0;
-            sample_error   <= 1'b0;
-            sample_count   <= 10'd0;
-            closing_length <= 11'd0;
+            smp_ready    <= 1'b0;
+            store_full   <= 1'b0;
+            burst_open   <= 1'b0;
+            burst_close  <= 1'b0;
+            sample_count <= 10'd0;
         end else begin
-            smp_ready    <= ~store_full_next;
-            store_full   <= store_full_next;
-            burst_close  <= close_now;
-            sample_error <= error_now;
+            smp_ready   <= ~store_full_next;
+            store_full  <= store_full_next;
+            burst_close <= burst_closing;
 
             if (write_now) begin
-                burst_open   <= ~close_now;
+                burst_open   <= ~burst_closing;
                 sample_count <= sample_index + 10'd1;
-            end
-
-            if (close_now) begin
-                closing_length <= {1'b0, sample_index} + 11'd1;
             end
         end
     end

@@ -10,8 +10,9 @@ module sequencer #(
 
     // Burst store
     input  logic                  sample_transfer,
-    input  logic                  burst_close,
+    input  logic                  burst_closing,
     input  logic [10:0]           closing_length,
+    input  logic                  burst_close,
     input  logic [3:0]            iterations,
     output logic                  burst_done,
 
@@ -193,15 +194,20 @@ module sequencer #(
             frequency       <= 20'd0;
             phase           <= 16'd0;
         end else begin
-            if (state == STATE_IDLE && burst_close) begin
+            // Register-visible burst fields change at the closing edge itself,
+            // together with BUSY. The rest follows one cycle later.
+            if (state == STATE_IDLE && burst_closing) begin
                 iteration       <= 4'd0;
                 iteration_count <= iterations;
                 burst_number    <= burst_number + 8'd1;
                 burst_length    <= closing_length;
-                beats           <= (closing_length + 11'(LANES - 1)) >> (LANES - 1);
-                load_offset     <= 10'd0 - 10'((closing_length - 11'd1) >> 1);
-                frequency       <= 20'd0;
-                phase           <= 16'd0;
+            end
+
+            if (state == STATE_IDLE && burst_close) begin
+                beats       <= (burst_length + 11'(LANES - 1)) >> (LANES - 1);
+                load_offset <= 10'd0 - 10'((burst_length - 11'd1) >> 1);
+                frequency   <= 20'd0;
+                phase       <= 16'd0;
             end
 
             if (state == STATE_OUTPUT && output_finished && iteration != iteration_count) begin

@@ -38,11 +38,10 @@ module soft_intake (
     // Symbol acceptance
     // ------------------------------------------------------------------------
     logic        active;
-    logic        overrun;
     logic [10:0] arrival_index;
     logic        transfer;
     logic        kept;
-    logic        dropped;
+    logic        length_matched;
     logic        fill;
     logic        issue;
     logic        arrival_complete;
@@ -50,7 +49,6 @@ module soft_intake (
 
     assign transfer         = dec_in_valid & dec_in_ready;
     assign kept             = transfer & (received < burst_length);
-    assign dropped          = transfer & ~kept;
     assign arrival_complete = arrival_index[10];
     assign received_next    = received + {10'd0, kept};
 
@@ -62,31 +60,27 @@ module soft_intake (
                  & ((arrival_index >= burst_length) | ~dec_in_ready);
     assign issue = kept | fill;
 
+    // R equals L only when the symbol with dec_in_last finds L-1 already
+    // kept. The error is set at the edge of that transfer.
+    assign length_matched = (received == burst_length - 11'd1);
+    assign soft_error     = transfer & dec_in_last & ~length_matched;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active        <= 1'b0;
             dec_in_ready  <= 1'b0;
-            overrun       <= 1'b0;
             received      <= 11'd0;
             arrival_index <= 11'd0;
-            soft_error    <= 1'b0;
             done          <= 1'b0;
         end else if (start) begin
             active        <= 1'b1;
             dec_in_ready  <= 1'b1;
-            overrun       <= 1'b0;
             received      <= 11'd0;
             arrival_index <= 11'd0;
-            soft_error    <= 1'b0;
             done          <= 1'b0;
         end else begin
-            received   <= received_next;
-            soft_error <= 1'b0;
-            done       <= 1'b0;
-
-            if (dropped) begin
-                overrun <= 1'b1;
-            end
+            received <= received_next;
+            done     <= 1'b0;
 
             if (issue) begin
                 arrival_index <= arrival_index + 11'd1;
@@ -94,7 +88,6 @@ module soft_intake (
 
             if (transfer & dec_in_last) begin
                 dec_in_ready <= 1'b0;
-                soft_error   <= overrun | dropped | (received_next != burst_length);
             end
 
             if (active & ~dec_in_ready & arrival_complete) begin
