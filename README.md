@@ -18,8 +18,8 @@ commit ff21384 from the kept stages up to the second post-route pass, whose
 inputs had not changed since run r23, so it was not a build from a clean
 checkout, and the closing run of the project is still to come. The clock
 report, the hold-buffer area, the finding R3 report and the floorplan check
-passed on it, and the scan shift, four-state and idle-power simulations
-were not run on it (they passed on r18). The base is not signed off on one
+passed on it, and the scan shift and idle-power simulations were not run on
+it (they passed on r18). The base is not signed off on one
 target of the plan: the spine, the east gap and the west gap are placed
 above the planned 55% (59.3%, 64.5% and 56.0% on the final database), after
 three floorplans (r11 to r13) that could not bring them down inside the
@@ -80,7 +80,7 @@ and its own checks.
 | Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
 | Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r18) | not run |
-| Four-state gate-level simulation (own check) | passes | pass (r18) | not run |
+| Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r18 sign-off) | pass, 99.7% and 99.7% |
 | Mutants | 85% all, 70% control | 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
 
@@ -124,7 +124,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make route-budget` | nets across each gap of the macro rows against its free tracks, on `CHECK_DB` |
 | `make eco`, `make eco-changes`, `make views` | the flight revision, its change count against 3% of instances, the hand-off views of both revisions (`make views-base`, `make views-flight` for one) |
 | `make check-floorplan` | floorplan and scan targets of the placed database |
-| `make clock-report hold-buffer-area flight-report scan-sim four-state idle-power` | own checks of the targets that the sign-off command does not measure, on `REPORT_STAGE` (default final) |
+| `make clock-report hold-buffer-area flight-report scan-sim four-state idle-power` | own checks of the targets that the sign-off command does not measure, on `REPORT_STAGE` (default final); `four-state` simulates the RTL |
 | `bash .ci/run` | what CI runs; the test command of the project |
 
 `build/` is the output folder; the flow restarts from the first stage whose
