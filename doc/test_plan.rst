@@ -85,9 +85,11 @@ following table.
    * - ``+test=errors``
      - errors
      - A stray sample, a restart, an overlong burst, a short and a long soft
-       set, each followed by a read and a clear of ``IRQ_STATUS``.
+       set, each followed by a read and a clear of ``IRQ_STATUS``. Then the
+       close sweep of section 3.
      - ``SAMPLE_ERROR`` and ``SOFT_ERROR`` are set, ``reg_irq`` follows the
-       enabled bits, R different from L is handled.
+       enabled bits, R different from L is handled. A burst close, a
+       ``CONTROL`` write and an error each act at a single ``clk_core`` edge.
    * - ``+test=straddle``
      - straddle
      - ``FREQ`` and ``PHASE`` read as pairs around every estimate write.
@@ -165,6 +167,26 @@ way. ``SOFT_ERROR`` becomes possible when the ``dec_in_last`` of a soft phase
 with R different from L is taken and certain 16 cycles later. A clear that
 meets a set, or that completes while a set is still only possible, leaves the
 bit open to either value until the next clear.
+
+The errors run ends with a close sweep, which checks the Interface
+Specification, sections 2.2, 3 and 6, at exact ``clk_core`` edges. Each trial
+starts at a ``clk_reg`` edge whose next ``clk_core`` edge follows 4 to 5 ns
+later, so the core carries out the register access of every trial at the same
+edge. The event of a trial is placed at 15 offsets, from 8 cycles before that
+edge to 6 cycles after it. At each offset the closing sample of a burst meets a
+write of 0 to ``CONTROL``, which holds 1. The closing sample of the next burst
+meets a ``STATUS`` read, and then a stray sample meets an ``IRQ_STATUS`` read.
+
+The ``STATUS`` read must return the whole word of either the open or the closed
+burst, and the closed one only at offsets below the first that returns the open
+one. The write must be taken as C exactly at the offsets above that first
+offset, and ``SAMPLE_ERROR`` must read as set exactly at the offsets below it.
+Where the write is kept, the burst with C = 1 leaves ``STATUS.COUNT`` and
+``STATUS.ITERATION`` at 1, so every field of the next ``STATUS`` word changes at
+its close. That burst also receives a short soft set whose last symbol is
+placed three offsets higher than the close, and ``SOFT_ERROR`` must read as set
+by the same rule as ``SAMPLE_ERROR``. Each of the four checks must see both of
+its outcomes.
 
 4 Reset outcomes
 ================

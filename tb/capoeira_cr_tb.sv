@@ -34,6 +34,25 @@ module capoeira_cr_tb;
     localparam real ACK_GRACE_NS   = 100.0;
     localparam real RUN_LIMIT_NS   = 3.0e6;
 
+    // Close sweep
+    // A trial starts at a clk_reg edge whose next clk_core edge follows 4 to
+    // 5 ns later, which puts the core access of its register transfer at
+    // clk_core edge 11 of the trial. The checks compare only the offsets at
+    // which outcomes change, so this edge just centres the sweep.
+    localparam int  SWEEP_FIRST       = -8;
+    localparam int  SWEEP_LAST        = 6;
+    localparam int  SWEEP_ACCESS_EDGE = 11;
+    localparam int  SWEEP_SOFT_SHIFT  = 3;
+    localparam real ALIGN_NS          = 4.0;
+    localparam real ALIGN_WINDOW_NS   = 1.0;
+    localparam int  ALIGN_LIMIT       = 100;
+
+    // Close sweep checks, each with outcomes 0 and 1
+    localparam int  SWEEP_STATUS  = 0;   // old word, new word
+    localparam int  SWEEP_CONTROL = 1;   // kept, taken
+    localparam int  SWEEP_SAMPLE  = 2;   // clear, set
+    localparam int  SWEEP_SOFT    = 3;   // clear, set
+
     localparam logic [31:0] RECORD_MAGIC = 32'hCA5E_0001;
     localparam logic [31:0] END_MARKER   = 32'hCA5E_FFFF;
     localparam logic [31:0] ID_VALUE     = 32'h4352_0100 | LANES;
@@ -225,8 +244,12 @@ module capoeira_cr_tb;
         forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
     end
 
-    always @(posedge clk_core)
-        core_edge = core_edge + 1;
+    realtime core_rise_ns = 0.0;
+
+    always @(posedge clk_core) begin
+        core_edge    = core_edge + 1;
+        core_rise_ns = $realtime;
+    end
 
     // Rising edges since each reset pin rose, 0 while it is low
     int core_release_edges = 0;
@@ -630,6 +653,14 @@ module capoeira_cr_tb;
     int          feed_count;
     longint      soft_start_edge [MAX_ITERATIONS];
 
+    // Close sweep hooks
+    int          sweep_count    = -1;
+    bit          out_hold       = 1'b0;
+    bit          soft_hold_last = 1'b0;
+    longint      close_edge     = -1;
+    longint      stray_edge     = -1;
+    longint      soft_last_edge = -1;
+
     // Throughput and power windows
     int          iteration_cycles_max;
     int          iteration_cycles_count;
@@ -722,16 +753,23 @@ module capoeira_cr_tb;
         record = expected_records.pop_front();
         if (open_count != record_length[record])
             fail($sformatf("burst closed after %0d samples, record %0d has L = %0d", open_count, record, record_length[record]));
-        if (field_wild[FIELD_CONTROL][field_newest[FIELD_CONTROL] % HISTORY]
-            || field_settled[FIELD_CONTROL] != field_newest[FIELD_CONTROL]
-            || field_last(FIELD_CONTROL) != record_iterations[record])
-            fail($sformatf("testbench sequencing: CONTROL not settled to %0d at the close of record %0d", record_iterations[record], record));
+        close_edge = core_edge;
+
+        // A sweep trial sets C itself, since its CONTROL write may meet the close.
+        if (sweep_count >= 0) begin
+            stored_iterations = sweep_count;
+        end else begin
+            if (field_wild[FIELD_CONTROL][field_newest[FIELD_CONTROL] % HISTORY]
+                || field_settled[FIELD_CONTROL] != field_newest[FIELD_CONTROL]
+                || field_last(FIELD_CONTROL) != record_iterations[record])
+                fail($sformatf("testbench sequencing: CONTROL not settled to %0d at the close of record %0d", record_iterations[record], record));
+            stored_iterations = record_iterations[record];
+        end
 
         burst_number      = (burst_number + 1) % 256;
         burst_stored      = 1'b1;
         stored_record     = record;
         stored_length     = record_length[record];
-        stored_iterations = record_iterations[record];
         output_iteration  = 0;
         output_beat       = 0;
         feed_iteration    = 1;
@@ -770,6 +808,7 @@ module capoeira_cr_tb;
             open_count = 0;
         end else if (!burst_open) begin
             sample_error("stray");
+            stray_edge = core_edge;
             return;
         end
 
@@ -815,6 +854,7 @@ module capoeira_cr_tb;
 
         // SOFT_ERROR is set at the edge that takes dec_in_last
         if (last) begin
+            soft_last_edge = core_edge;
             if (feed_count < stored_length)
                 short_soft_sets++;
             if (feed_count != stored_length)
@@ -1097,11 +1137,14 @@ module capoeira_cr_tb;
             soft_iteration = feed_iteration;
             soft_index     = 0;
         end
-        if (soft_feeding && !soft_presenting && (!stalls || $urandom_range(0, 99) < 70))
+        if (soft_feeding && !soft_presenting && (!stalls || $urandom_range(0, 99) < 70)
+            && !(soft_hold_last && soft_index == record_soft_count[soft_record][soft_iteration] - 1))
             soft_presenting = 1'b1;
 
         // Output readiness
-        if (out_stall_left > 0) begin
+        if (out_hold) begin
+            out_ready = 1'b0;
+        end else if (out_stall_left > 0) begin
             out_stall_left--;
             out_ready = 1'b0;
         end else if (stalls && $urandom_range(0, 99) < 2) begin
@@ -1816,6 +1859,335 @@ module capoeira_cr_tb;
     endtask
 
     // ========================================================================
+    // Close sweep
+    // ========================================================================
+    int          sweep_record;
+    logic [31:0] sweep_stray_word;
+    int          sweep_seen [4][2];
+    int          sweep_first_old;
+    int          sweep_first_taken;
+    int          sweep_first_sample_clear;
+    int          sweep_first_soft_clear;
+    int          sweep_soft_offsets [$];
+    logic [31:0] sweep_soft_values [$];
+
+    // A clean burst with C >= 1 whose first soft set has R different from L
+    function automatic int sweep_find_record();
+        logic [31:0] word;
+        bit          clean;
+
+        for (int record = 0; record < record_count; record++) begin
+            if (record_iterations[record] < 1 || record_length[record] < 3 || record_length[record] >= MAX_LENGTH
+                || record_sample_count[record] != record_length[record]
+                || record_soft_count[record][1] == record_length[record])
+                continue;
+            clean = 1'b1;
+            for (int n = 0; n < record_length[record]; n++) begin
+                word = sample_word(record, n);
+                if (word[24] != (n == 0) || word[25] != (n == record_length[record] - 1))
+                    clean = 1'b0;
+            end
+            if (clean)
+                return record;
+        end
+        return -1;
+    endfunction
+
+    task automatic sweep_align(output longint reference);
+        realtime lead;
+
+        for (int n = 0; n < ALIGN_LIMIT; n++) begin
+            @(posedge clk_reg);
+            lead = core_rise_ns + period_ns - $realtime;
+            if (lead >= ALIGN_NS && lead < ALIGN_NS + ALIGN_WINDOW_NS) begin
+                reference = core_edge;
+                return;
+            end
+        end
+        fail($sformatf("no clk_reg edge in %0d with the next clk_core edge %0.1f ns later", ALIGN_LIMIT, ALIGN_NS));
+        reference = core_edge;
+    endtask
+
+    // Returns 1 ns after edge target - 1. A word queued then is presented at
+    // the next falling edge and taken at edge target.
+    task automatic sweep_before_edge(input longint target);
+        while (core_edge < target - 1) begin
+            @(posedge clk_core);
+            #1;
+        end
+    endtask
+
+    function automatic void sweep_edge_check(input string what, input int offset, input longint reference,
+                                             input longint seen, input longint target);
+        if (seen != target)
+            fail($sformatf("testbench timing: %s of offset %0d taken at clk_core edge %0d of the trial instead of %0d",
+                           what, offset, seen - reference, target - reference));
+    endfunction
+
+    task automatic sweep_control(input logic [31:0] value);
+        if (field_last(FIELD_CONTROL) != value || field_wild[FIELD_CONTROL][field_newest[FIELD_CONTROL] % HISTORY])
+            reg_write_word(ADDR_CONTROL, value);
+    endtask
+
+    // All samples of the sweep record but the closing one
+    task automatic sweep_open();
+        wait (!burst_stored && west_queue.size() == 0 && !west_presenting);
+        expected_records.push_back(sweep_record);
+        for (int n = 0; n < record_length[sweep_record] - 1; n++)
+            west_queue.push_back(sample_word(sweep_record, n));
+        wait (west_queue.size() == 0 && !west_presenting);
+    endtask
+
+    task automatic sweep_close_at(input longint target);
+        sweep_before_edge(target);
+        west_queue.push_back(sample_word(sweep_record, record_length[sweep_record] - 1));
+    endtask
+
+    // STATUS read against a close
+    task automatic sweep_read_trial(input int offset);
+        logic [31:0] open_word;
+        logic [31:0] closed_word;
+        logic [31:0] value;
+        logic [31:0] after;
+        longint      reference;
+        longint      target;
+        int          done;
+
+        sweep_control(32'd0);
+        sweep_open();
+        reg_read(ADDR_STATUS, open_word);
+        if (open_word[1:0] != 2'b10)
+            fail($sformatf("testbench sequencing: STATUS %08h before a close, expected OPEN 1 and BUSY 0", open_word));
+        closed_word = {open_word[31:24] + 8'd1, 24'h000001};
+
+        done        = bursts_done + 1;
+        sweep_count = 0;
+        out_hold    = 1'b1;
+        north_lock();
+        sweep_align(reference);
+        target = reference + SWEEP_ACCESS_EDGE + offset;
+        fork
+            reg_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, value);
+            sweep_close_at(target);
+        join
+        north_unlock();
+        wait (west_queue.size() == 0 && !west_presenting);
+        sweep_edge_check("closing sample", offset, reference, close_edge, target);
+
+        // Whole word
+        if (value == open_word) begin
+            sweep_seen[SWEEP_STATUS][0]++;
+            if (sweep_first_old > SWEEP_LAST)
+                sweep_first_old = offset;
+            $display("Close sweep offset %0d: STATUS read %08h, the old word", offset, value);
+        end else if (value == closed_word) begin
+            sweep_seen[SWEEP_STATUS][1]++;
+            $display("Close sweep offset %0d: STATUS read %08h, the new word", offset, value);
+            if (sweep_first_old <= SWEEP_LAST)
+                fail($sformatf("close at offset %0d: STATUS read the new word %08h after the old word at offset %0d",
+                               offset, value, sweep_first_old));
+        end else begin
+            fail($sformatf("close at offset %0d: STATUS read %08h, which is neither the old word %08h nor the new word %08h",
+                           offset, value, open_word, closed_word));
+        end
+
+        reg_read(ADDR_STATUS, after);
+        if (after != closed_word)
+            fail($sformatf("close at offset %0d: STATUS %08h after the close, expected %08h", offset, after, closed_word));
+
+        out_hold    = 1'b0;
+        sweep_count = -1;
+        wait_done(done);
+    endtask
+
+    // IRQ_STATUS read against a stray sample
+    task automatic sweep_stray_trial(input int offset);
+        logic [31:0] value;
+        longint      reference;
+        longint      target;
+        int          strays;
+        bit          expect_set;
+
+        expect_set = offset < sweep_first_old;
+        reg_write_word(ADDR_IRQ_STATUS, 32'hf);
+        wait (smp_ready && !burst_stored && !burst_open);
+
+        strays = stray_errors + 1;
+        north_lock();
+        sweep_align(reference);
+        target = reference + SWEEP_ACCESS_EDGE + offset;
+        fork
+            reg_transfer(1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b1, value);
+            begin
+                sweep_before_edge(target);
+                west_queue.push_back(sweep_stray_word);
+            end
+        join
+        north_unlock();
+        wait (stray_errors == strays);
+        sweep_edge_check("stray sample", offset, reference, stray_edge, target);
+
+        $display("Close sweep offset %0d: IRQ_STATUS read %0h after a stray sample", offset, value[3:0]);
+        sweep_seen[SWEEP_SAMPLE][value[IRQ_SAMPLE_ERROR]]++;
+        if (!value[IRQ_SAMPLE_ERROR] && offset < sweep_first_sample_clear)
+            sweep_first_sample_clear = offset;
+        if (value[IRQ_SAMPLE_ERROR] != expect_set)
+            fail($sformatf("stray sample at offset %0d: IRQ_STATUS read %08h, SAMPLE_ERROR expected %0d as a close there reads %s",
+                           offset, value, expect_set, expect_set ? "new" : "old"));
+    endtask
+
+    // CONTROL write against a close
+    task automatic sweep_write_trial(input int offset);
+        logic [31:0] unused;
+        logic [31:0] after;
+        longint      reference;
+        longint      target;
+        int          done;
+        int          count;
+        bit          expect_taken;
+
+        expect_taken = offset > sweep_first_old;
+        sweep_control(32'd1);
+        sweep_open();
+
+        done           = bursts_done + 1;
+        sweep_count    = expect_taken ? 0 : 1;
+        out_hold       = 1'b1;
+        soft_hold_last = 1'b1;
+        north_lock();
+        sweep_align(reference);
+        target = reference + SWEEP_ACCESS_EDGE + offset;
+        fork
+            reg_transfer(1'b1, ADDR_CONTROL, 32'd0, 1'b1, unused);
+            sweep_close_at(target);
+        join
+        north_unlock();
+        wait (west_queue.size() == 0 && !west_presenting);
+        sweep_edge_check("closing sample", offset, reference, close_edge, target);
+
+        // C of the burst
+        reg_read(ADDR_STATUS, after);
+        count = int'(after[11:8]);
+        $display("Close sweep offset %0d: the burst took C = %0d from a CONTROL write of 0 over 1", offset, count);
+        if (count != sweep_count) begin
+            if (expect_taken)
+                fail($sformatf("CONTROL write at offset %0d: the burst took C = %0d, expected 0 as reads return the old STATUS from offset %0d",
+                               offset, count, sweep_first_old));
+            else
+                fail($sformatf("CONTROL write at offset %0d: the burst took C = %0d, expected 1 as no read below this offset returned the old STATUS",
+                               offset, count));
+            if (count > 1) begin
+                fail("close sweep cannot go on");
+                finish_run();
+            end
+            stored_iterations = count;
+            field_push(FIELD_ITERATIONS, count, 1'b0, 0);
+        end
+        sweep_seen[SWEEP_CONTROL][count == 0]++;
+        if (count == 0 && offset < sweep_first_taken)
+            sweep_first_taken = offset;
+
+        if (count == 1)
+            sweep_soft_trial(offset + SWEEP_SOFT_SHIFT);
+        out_hold       = 1'b0;
+        soft_hold_last = 1'b0;
+        sweep_count    = -1;
+        wait_done(done);
+    endtask
+
+    // IRQ_STATUS read against a short soft set
+    task automatic sweep_soft_trial(input int offset);
+        logic [31:0] value;
+        longint      reference;
+        longint      target;
+
+        out_hold = 1'b0;
+        wait (soft_feeding && soft_iteration == 1 && !soft_presenting
+              && soft_index == record_soft_count[sweep_record][1] - 1);
+        reg_write_word(ADDR_IRQ_STATUS, 32'hf);
+
+        north_lock();
+        sweep_align(reference);
+        target = reference + SWEEP_ACCESS_EDGE + offset;
+        fork
+            reg_transfer(1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b1, value);
+            begin
+                sweep_before_edge(target);
+                soft_hold_last = 1'b0;
+            end
+        join
+        north_unlock();
+        wait (soft_done[1]);
+        sweep_edge_check("last soft symbol", offset, reference, soft_last_edge, target);
+
+        $display("Close sweep offset %0d: IRQ_STATUS read %0h after a short soft set", offset, value[3:0]);
+        sweep_seen[SWEEP_SOFT][value[IRQ_SOFT_ERROR]]++;
+        if (!value[IRQ_SOFT_ERROR] && offset < sweep_first_soft_clear)
+            sweep_first_soft_clear = offset;
+        sweep_soft_offsets.push_back(offset);
+        sweep_soft_values.push_back(value);
+    endtask
+
+    // Offset k places each event k clk_core cycles after the access edge.
+    // The write trial comes first, so that the read trial at an offset where
+    // the write is kept follows a burst with C = 1 and every STATUS field
+    // changes at the close.
+    task automatic sweep_close();
+        logic [31:0] word;
+        bit          expect_set;
+
+        sweep_record = sweep_find_record();
+        if (sweep_record < 0) begin
+            fail("the case holds no record for the close sweep");
+            return;
+        end
+        word             = sample_word(sweep_record, 1);
+        sweep_stray_word = {word[31:26], 2'b00, word[23:0]};
+        sweep_first_old          = SWEEP_LAST + 1;
+        sweep_first_taken        = SWEEP_LAST + 1;
+        sweep_first_sample_clear = SWEEP_LAST + 1;
+        sweep_first_soft_clear   = SWEEP_LAST + SWEEP_SOFT_SHIFT + 1;
+        for (int kind = 0; kind < 4; kind++) begin
+            sweep_seen[kind][0] = 0;
+            sweep_seen[kind][1] = 0;
+        end
+        sweep_soft_offsets.delete();
+        sweep_soft_values.delete();
+
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+            sweep_write_trial(offset);
+            sweep_read_trial(offset);
+            sweep_stray_trial(offset);
+        end
+        sweep_control(32'd1);
+
+        // Soft phases run ahead of the reads, so they are judged here
+        for (int n = 0; n < sweep_soft_offsets.size(); n++) begin
+            expect_set = sweep_soft_offsets[n] < sweep_first_old;
+            if (sweep_soft_values[n][IRQ_SOFT_ERROR] != expect_set)
+                fail($sformatf("last soft symbol at offset %0d: IRQ_STATUS read %08h, SOFT_ERROR expected %0d as a close there reads %s",
+                               sweep_soft_offsets[n], sweep_soft_values[n], expect_set, expect_set ? "new" : "old"));
+        end
+
+        $display("Close sweep: STATUS old from offset %0d, CONTROL taken from %0d, SAMPLE_ERROR clear from %0d, SOFT_ERROR clear from %0d",
+                 sweep_first_old, sweep_first_taken, sweep_first_sample_clear, sweep_first_soft_clear);
+        if (sweep_seen[SWEEP_STATUS][0] == 0 || sweep_seen[SWEEP_STATUS][1] == 0)
+            fail("the close sweep did not read both the old and the new STATUS");
+        if (sweep_seen[SWEEP_CONTROL][0] == 0 || sweep_seen[SWEEP_CONTROL][1] == 0)
+            fail("the close sweep did not see a CONTROL write both kept and taken");
+        if (sweep_seen[SWEEP_SAMPLE][0] == 0 || sweep_seen[SWEEP_SAMPLE][1] == 0)
+            fail("the close sweep did not read SAMPLE_ERROR both clear and set");
+        if (sweep_seen[SWEEP_SOFT][0] == 0 || sweep_seen[SWEEP_SOFT][1] == 0)
+            fail("the close sweep did not read SOFT_ERROR both clear and set");
+        if (sweep_first_taken != sweep_first_old + 1)
+            fail($sformatf("CONTROL taken from offset %0d, expected one offset after the STATUS switch at %0d",
+                           sweep_first_taken, sweep_first_old));
+        if (sweep_first_sample_clear != sweep_first_old || sweep_first_soft_clear != sweep_first_old)
+            fail($sformatf("SAMPLE_ERROR and SOFT_ERROR clear from offsets %0d and %0d, expected the STATUS switch at %0d",
+                           sweep_first_sample_clear, sweep_first_soft_clear, sweep_first_old));
+    endtask
+
+    // ========================================================================
     // Runs
     // ========================================================================
     task automatic run_workload();
@@ -1883,6 +2255,8 @@ module capoeira_cr_tb;
             fail("the errors case does not cover every error kind");
         if (sample_error_reads == 0 || soft_error_reads == 0)
             fail("SAMPLE_ERROR or SOFT_ERROR never read as set");
+
+        sweep_close();
     endtask
 
     task automatic run_straddle();
