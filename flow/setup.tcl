@@ -128,10 +128,11 @@ proc open_report_stage {name} {
 # where the legalizer finds no site within reach. The floorplan records those
 # keep-out areas with the database. Each such cell is moved out by the
 # shortest of the four ways that clears them, and the legalizer takes it from
-# there. A cell on a net of a macro pin or of a fixed capture flop, and every
-# clock tree buffer, may stand in a keep-out area, since the read channels
-# are there for exactly those cells. The blockages turn soft, so that the
-# legalizer keeps such cells where they stand.
+# there. A cell on a net of a fixed capture flop or a macro output, a buffer
+# or tie cell on a macro net, and every clock tree buffer may stand in a
+# keep-out area, since the read channels are there for exactly those cells.
+# The blockages turn soft, so that the legalizer keeps such cells where they
+# stand.
 proc clear_blockages {} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -193,16 +194,26 @@ proc box_hit {obstacles x y width height} {
     return ""
 }
 
+# Clock, scan-enable and scan-data pins do not count, because those nets
+# reach the capture flops from every part of the block. Flops and gates that
+# drive macro inputs stand in the spine like the rest of the logic.
+set shared_pins {CLK SCD SCE}
+
 proc keepout_allowed {inst} {
     if {[string match clock_* [$inst getName]]} { return 1 }
+    set logic [expr {![regexp {buf|inv|dlygate|conb} [[$inst getMaster] getName]]}]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in $::shared_pins} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
-            if {$neighbour eq $inst} continue
-            if {[[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] eq "FIRM"} { return 1 }
+            if {$neighbour eq $inst || [[$other getMTerm] getName] in $::shared_pins} continue
+            if {[[$neighbour getMaster] isBlock]} {
+                if {!$logic || [$other isOutputSignal]} { return 1 }
+            } elseif {[$neighbour getPlacementStatus] eq "FIRM"} {
+                return 1
+            }
         }
     }
     return 0
