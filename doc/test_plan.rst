@@ -237,7 +237,7 @@ release check of section 3 fails on it.
 The survivors in the following table stay on the list of misses, each for the
 reason given. The first two change no state that a port or register shows.
 They only add clock edges to a group that has nothing to load, and the bench
-sees the block at its ports alone. The last three change no state that a bench
+sees the block at its ports alone. The last two change no state that a bench
 can reach.
 
 .. list-table::
@@ -247,12 +247,12 @@ can reach.
    * - Mutant
      - Change
      - Reason
-   * - 16
+   * - 17
      - ``clock_gate``: test pin inverted at the phase estimator gate
      - The phase estimator clock runs while the group is idle. On an edge
        without a command or valid input every register of the group keeps its
        value, so the extra edges change nothing.
-   * - 106
+   * - 104
      - ``sequencer``: intake clock enable stuck at 1
      - The sample bank clock runs while no sample arrives. The extra edges
        only refresh the read capture of the deselected banks, which the lanes
@@ -267,8 +267,3 @@ can reach.
      - ``below_i`` and ``above_i`` are loaded before the compute state and
        hold through it, and ``outer_i`` is read only at the denominator step,
        so it has the same value there whichever cycles load it.
-   * - 105
-     - ``sequencer``: the burst-close load of ``load_offset`` stuck on
-     - ``closing_length`` changes only at a burst close, and no burst can close
-       while one is stored, so ``load_offset`` has the value of the last close
-       at every ``load_start``.
