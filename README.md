@@ -10,8 +10,16 @@ eight OpenRAM SRAMs, at 79 MHz.
 
 ![Final layout, run r24](runs/r24_final.png)
 
-The engineering-model revision gives **SIGNOFF PASS** for `capoeira_cr` in
-both modes (run r24): setup, hold, slew, load, routing, antennas, DRC, LVS,
+The current RTL (commit d55211e) latches the burst fields, C and the error
+bits at the edge of their own transfer, as the Interface Specification,
+section 2.2 and Tables 4 and 7, requires. Neither revision of it is laid out
+and signed off yet: its base, run r25, is being built (runs/runs.rst gives the
+stage reached). The layouts, figures and sign-off results below come from
+runs r18 to r24 of the RTL of commit cc10aed, which latched those fields one
+edge late.
+
+On that RTL, the engineering-model revision gave **SIGNOFF PASS** for
+`capoeira_cr` in both modes (run r24): setup, hold, slew, load, routing, antennas, DRC, LVS,
 equivalence, the rtl check, IR, power, the clocks check, the gate-level
 simulations, coverage and mutants all passed. The run built the flow of
 commit ff21384 from the kept stages up to the second post-route pass, whose
@@ -101,6 +109,19 @@ fresh synthesis of that RTL the rtl check finds no differing register, and the
 model tests, the bench, coverage and mutants pass on it. Run r11 was built from
 the freeze RTL, so its layout still shows the 46. Run r13, the first sign-off
 of a layout of this RTL, found every register matching.
+
+The second change, at commit d55211e, follows a failing test. A `STATUS`
+read whose core access fell in the cycle after a burst close returned BUSY
+and OPEN of the closed burst with ITERATION, COUNT and BURST of the one
+before, a CONTROL write at the close edge became the closing burst's C, and
+SAMPLE_ERROR and SOFT_ERROR were set one edge after the offending transfer.
+The sample intake now gives the close, its length and the sample error from
+the transfer cycle, and the sequencer latches ITERATION, C, the burst number
+and L at the close edge. The close sweep of the errors run (commit 57030cf)
+fails on the earlier RTL and passes on this one. The model tests, the bench,
+coverage (99.7% of lines and branches) and mutants (96.7% of all, 85.0% of
+control) pass on it, and the four-state simulation passes on it. It has 80,306
+synthesized cells against 80,327 before.
 
 ## Tools
 
