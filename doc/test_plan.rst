@@ -83,7 +83,7 @@ following table.
        synchronizers bypassed.
      - Function is unchanged while ``scan_en`` is low.
    * - ``+test=errors``
-     - errors
+     - errors, and one short burst of reset
      - A stray sample, a restart, an overlong burst, a short and a long soft
        set, each followed by a read and a clear of ``IRQ_STATUS``. Then the
        close sweep of section 3.
@@ -176,6 +176,9 @@ edge. The event of a trial is placed at 15 offsets, from 8 cycles before that
 edge to 6 cycles after it. At each offset the closing sample of a burst meets a
 write of 0 to ``CONTROL``, which holds 1. The closing sample of the next burst
 meets a ``STATUS`` read, and then a stray sample meets an ``IRQ_STATUS`` read.
+Last, the closing sample of a burst of 32 samples, taken from the reset case,
+meets a ``BURST`` read. This burst follows one of 64 samples, so both L and the
+burst number change at its close.
 
 The ``STATUS`` read must return the whole word of either the open or the closed
 burst, and the closed one only at offsets below the first that returns the open
@@ -185,8 +188,10 @@ Where the write is kept, the burst with C = 1 leaves ``STATUS.COUNT`` and
 ``STATUS.ITERATION`` at 1, so every field of the next ``STATUS`` word changes at
 its close. That burst also receives a short soft set whose last symbol is
 placed three offsets higher than the close, and ``SOFT_ERROR`` must read as set
-by the same rule as ``SAMPLE_ERROR``. Each of the four checks must see both of
-its outcomes.
+by the same rule as ``SAMPLE_ERROR``. The ``BURST`` read must return the whole
+word of either the previous burst or the closing one, and the closing one
+exactly at the offsets below the first at which ``STATUS`` reads the open
+burst. Each of the five checks must see both of its outcomes.
 
 4 Reset outcomes
 ================

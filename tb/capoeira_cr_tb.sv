@@ -52,6 +52,8 @@ module capoeira_cr_tb;
     localparam int  SWEEP_CONTROL = 1;   // kept, taken
     localparam int  SWEEP_SAMPLE  = 2;   // clear, set
     localparam int  SWEEP_SOFT    = 3;   // clear, set
+    localparam int  SWEEP_BURST   = 4;   // old word, new word
+    localparam int  SWEEP_CHECKS  = 5;
 
     localparam logic [31:0] RECORD_MAGIC = 32'hCA5E_0001;
     localparam logic [31:0] END_MARKER   = 32'hCA5E_FFFF;
@@ -267,6 +269,7 @@ module capoeira_cr_tb;
     logic [31:0] case_words [0:CASE_WORDS-1];
 
     int record_count = 0;
+    int case_end     = 0;
     int record_length       [MAX_RECORDS];
     int record_iterations   [MAX_RECORDS];
     int record_sample_base  [MAX_RECORDS];
@@ -275,19 +278,27 @@ module capoeira_cr_tb;
     int record_soft_count   [MAX_RECORDS][MAX_ITERATIONS];
     int record_result_base  [MAX_RECORDS][MAX_ITERATIONS];
 
-    function automatic bit load_case(input string name);
+    // An appended case follows the end marker of the one before and adds
+    // its records to theirs.
+    function automatic bit load_case(input string name, input bit append);
         string path;
         int    position;
+        int    first;
         int    length;
         int    iterations;
 
         path = {"tests/cases/", name, ".mem"};
-        for (int n = 0; n < CASE_WORDS; n++)
-            case_words[n] = 32'd0;
-        $readmemh(path, case_words);
+        if (append) begin
+            position = case_end + 1;
+        end else begin
+            for (int n = 0; n < CASE_WORDS; n++)
+                case_words[n] = 32'd0;
+            position     = 0;
+            record_count = 0;
+        end
+        $readmemh(path, case_words, position);
 
-        position     = 0;
-        record_count = 0;
+        first = record_count;
         while (case_words[position] == RECORD_MAGIC) begin
             if (record_count == MAX_RECORDS) begin
                 fail($sformatf("%s: more than %0d records", path, MAX_RECORDS));
@@ -327,10 +338,11 @@ module capoeira_cr_tb;
             record_count++;
         end
 
-        if (record_count == 0 || case_words[position] != END_MARKER) begin
+        if (record_count == first || case_words[position] != END_MARKER) begin
             fail($sformatf("%s: missing or malformed (word %0d is %08h)", path, position, case_words[position]));
             return 0;
         end
+        case_end = position;
         $display("Case %s: %0d records, %0d words", name, record_count, position + 1);
         return 1;
     endfunction
@@ -1862,32 +1874,47 @@ module capoeira_cr_tb;
     // Close sweep
     // ========================================================================
     int          sweep_record;
+    int          sweep_short_record;
     logic [31:0] sweep_stray_word;
-    int          sweep_seen [4][2];
+    int          sweep_seen [SWEEP_CHECKS][2];
     int          sweep_first_old;
+    int          sweep_first_burst_old;
     int          sweep_first_taken;
     int          sweep_first_sample_clear;
     int          sweep_first_soft_clear;
     int          sweep_soft_offsets [$];
     logic [31:0] sweep_soft_values [$];
 
+    // Only smp_first on the first sample and smp_last on the last
+    function automatic bit record_clean(input int record);
+        logic [31:0] word;
+
+        if (record_sample_count[record] != record_length[record])
+            return 1'b0;
+        for (int n = 0; n < record_length[record]; n++) begin
+            word = sample_word(record, n);
+            if (word[24] != (n == 0) || word[25] != (n == record_length[record] - 1))
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     // A clean burst with C >= 1 whose first soft set has R different from L
     function automatic int sweep_find_record();
-        logic [31:0] word;
-        bit          clean;
-
         for (int record = 0; record < record_count; record++) begin
             if (record_iterations[record] < 1 || record_length[record] < 3 || record_length[record] >= MAX_LENGTH
-                || record_sample_count[record] != record_length[record]
                 || record_soft_count[record][1] == record_length[record])
                 continue;
-            clean = 1'b1;
-            for (int n = 0; n < record_length[record]; n++) begin
-                word = sample_word(record, n);
-                if (word[24] != (n == 0) || word[25] != (n == record_length[record] - 1))
-                    clean = 1'b0;
-            end
-            if (clean)
+            if (record_clean(record))
+                return record;
+        end
+        return -1;
+    endfunction
+
+    // A clean burst shorter than the sweep record
+    function automatic int sweep_find_short_record();
+        for (int record = 0; record < record_count; record++) begin
+            if (record_length[record] >= 3 && record_length[record] < record_length[sweep_record] && record_clean(record))
                 return record;
         end
         return -1;
@@ -1929,18 +1956,18 @@ module capoeira_cr_tb;
             reg_write_word(ADDR_CONTROL, value);
     endtask
 
-    // All samples of the sweep record but the closing one
-    task automatic sweep_open();
+    // All samples of the record but the closing one
+    task automatic sweep_open(input int record);
         wait (!burst_stored && west_queue.size() == 0 && !west_presenting);
-        expected_records.push_back(sweep_record);
-        for (int n = 0; n < record_length[sweep_record] - 1; n++)
-            west_queue.push_back(sample_word(sweep_record, n));
+        expected_records.push_back(record);
+        for (int n = 0; n < record_length[record] - 1; n++)
+            west_queue.push_back(sample_word(record, n));
         wait (west_queue.size() == 0 && !west_presenting);
     endtask
 
-    task automatic sweep_close_at(input longint target);
+    task automatic sweep_close_at(input int record, input longint target);
         sweep_before_edge(target);
-        west_queue.push_back(sample_word(sweep_record, record_length[sweep_record] - 1));
+        west_queue.push_back(sample_word(record, record_length[record] - 1));
     endtask
 
     // STATUS read against a close
@@ -1954,7 +1981,7 @@ module capoeira_cr_tb;
         int          done;
 
         sweep_control(32'd0);
-        sweep_open();
+        sweep_open(sweep_record);
         reg_read(ADDR_STATUS, open_word);
         if (open_word[1:0] != 2'b10)
             fail($sformatf("testbench sequencing: STATUS %08h before a close, expected OPEN 1 and BUSY 0", open_word));
@@ -1968,7 +1995,7 @@ module capoeira_cr_tb;
         target = reference + SWEEP_ACCESS_EDGE + offset;
         fork
             reg_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, value);
-            sweep_close_at(target);
+            sweep_close_at(sweep_record, target);
         join
         north_unlock();
         wait (west_queue.size() == 0 && !west_presenting);
@@ -2036,6 +2063,63 @@ module capoeira_cr_tb;
                            offset, value, expect_set, expect_set ? "new" : "old"));
     endtask
 
+    // BURST read against the close of a burst with another L
+    task automatic sweep_burst_trial(input int offset);
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        logic [31:0] value;
+        logic [31:0] after;
+        logic [10:0] length;
+        longint      reference;
+        longint      target;
+        int          done;
+
+        sweep_control(32'd0);
+        sweep_open(sweep_short_record);
+        reg_read(ADDR_BURST, old_word);
+        length   = record_length[sweep_short_record];
+        new_word = {old_word[31:24] + 8'd1, 13'd0, length};
+        if (old_word[10:0] == length)
+            fail($sformatf("testbench sequencing: BURST %08h before a close already holds L = %0d", old_word, length));
+
+        done        = bursts_done + 1;
+        sweep_count = 0;
+        north_lock();
+        sweep_align(reference);
+        target = reference + SWEEP_ACCESS_EDGE + offset;
+        fork
+            reg_transfer(1'b0, ADDR_BURST, 32'd0, 1'b1, value);
+            sweep_close_at(sweep_short_record, target);
+        join
+        north_unlock();
+        wait (west_queue.size() == 0 && !west_presenting);
+        sweep_edge_check("closing sample", offset, reference, close_edge, target);
+
+        // Whole word
+        if (value == old_word) begin
+            sweep_seen[SWEEP_BURST][0]++;
+            if (sweep_first_burst_old > SWEEP_LAST)
+                sweep_first_burst_old = offset;
+            $display("Close sweep offset %0d: BURST read %08h, the old word", offset, value);
+        end else if (value == new_word) begin
+            sweep_seen[SWEEP_BURST][1]++;
+            $display("Close sweep offset %0d: BURST read %08h, the new word", offset, value);
+            if (sweep_first_burst_old <= SWEEP_LAST)
+                fail($sformatf("close at offset %0d: BURST read the new word %08h after the old word at offset %0d",
+                               offset, value, sweep_first_burst_old));
+        end else begin
+            fail($sformatf("close at offset %0d: BURST read %08h, which is neither the old word %08h nor the new word %08h",
+                           offset, value, old_word, new_word));
+        end
+
+        reg_read(ADDR_BURST, after);
+        if (after != new_word)
+            fail($sformatf("close at offset %0d: BURST %08h after the close, expected %08h", offset, after, new_word));
+
+        sweep_count = -1;
+        wait_done(done);
+    endtask
+
     // CONTROL write against a close
     task automatic sweep_write_trial(input int offset);
         logic [31:0] unused;
@@ -2048,7 +2132,7 @@ module capoeira_cr_tb;
 
         expect_taken = offset > sweep_first_old;
         sweep_control(32'd1);
-        sweep_open();
+        sweep_open(sweep_record);
 
         done           = bursts_done + 1;
         sweep_count    = expect_taken ? 0 : 1;
@@ -2059,7 +2143,7 @@ module capoeira_cr_tb;
         target = reference + SWEEP_ACCESS_EDGE + offset;
         fork
             reg_transfer(1'b1, ADDR_CONTROL, 32'd0, 1'b1, unused);
-            sweep_close_at(target);
+            sweep_close_at(sweep_record, target);
         join
         north_unlock();
         wait (west_queue.size() == 0 && !west_presenting);
@@ -2131,7 +2215,8 @@ module capoeira_cr_tb;
     // Offset k places each event k clk_core cycles after the access edge.
     // The write trial comes first, so that the read trial at an offset where
     // the write is kept follows a burst with C = 1 and every STATUS field
-    // changes at the close.
+    // changes at the close. The BURST trial closes a shorter burst taken from
+    // the reset case, so that L changes at its close as well.
     task automatic sweep_close();
         logic [31:0] word;
         bit          expect_set;
@@ -2141,13 +2226,21 @@ module capoeira_cr_tb;
             fail("the case holds no record for the close sweep");
             return;
         end
+        if (!load_case("reset", 1'b1))
+            return;
+        sweep_short_record = sweep_find_short_record();
+        if (sweep_short_record < 0) begin
+            fail("the reset case holds no shorter record for the close sweep");
+            return;
+        end
         word             = sample_word(sweep_record, 1);
         sweep_stray_word = {word[31:26], 2'b00, word[23:0]};
         sweep_first_old          = SWEEP_LAST + 1;
+        sweep_first_burst_old    = SWEEP_LAST + 1;
         sweep_first_taken        = SWEEP_LAST + 1;
         sweep_first_sample_clear = SWEEP_LAST + 1;
         sweep_first_soft_clear   = SWEEP_LAST + SWEEP_SOFT_SHIFT + 1;
-        for (int kind = 0; kind < 4; kind++) begin
+        for (int kind = 0; kind < SWEEP_CHECKS; kind++) begin
             sweep_seen[kind][0] = 0;
             sweep_seen[kind][1] = 0;
         end
@@ -2158,6 +2251,7 @@ module capoeira_cr_tb;
             sweep_write_trial(offset);
             sweep_read_trial(offset);
             sweep_stray_trial(offset);
+            sweep_burst_trial(offset);
         end
         sweep_control(32'd1);
 
@@ -2169,16 +2263,21 @@ module capoeira_cr_tb;
                                sweep_soft_offsets[n], sweep_soft_values[n], expect_set, expect_set ? "new" : "old"));
         end
 
-        $display("Close sweep: STATUS old from offset %0d, CONTROL taken from %0d, SAMPLE_ERROR clear from %0d, SOFT_ERROR clear from %0d",
-                 sweep_first_old, sweep_first_taken, sweep_first_sample_clear, sweep_first_soft_clear);
+        $display("Close sweep: STATUS old from offset %0d, BURST old from %0d, CONTROL taken from %0d, SAMPLE_ERROR clear from %0d, SOFT_ERROR clear from %0d",
+                 sweep_first_old, sweep_first_burst_old, sweep_first_taken, sweep_first_sample_clear, sweep_first_soft_clear);
         if (sweep_seen[SWEEP_STATUS][0] == 0 || sweep_seen[SWEEP_STATUS][1] == 0)
             fail("the close sweep did not read both the old and the new STATUS");
+        if (sweep_seen[SWEEP_BURST][0] == 0 || sweep_seen[SWEEP_BURST][1] == 0)
+            fail("the close sweep did not read both the old and the new BURST");
         if (sweep_seen[SWEEP_CONTROL][0] == 0 || sweep_seen[SWEEP_CONTROL][1] == 0)
             fail("the close sweep did not see a CONTROL write both kept and taken");
         if (sweep_seen[SWEEP_SAMPLE][0] == 0 || sweep_seen[SWEEP_SAMPLE][1] == 0)
             fail("the close sweep did not read SAMPLE_ERROR both clear and set");
         if (sweep_seen[SWEEP_SOFT][0] == 0 || sweep_seen[SWEEP_SOFT][1] == 0)
             fail("the close sweep did not read SOFT_ERROR both clear and set");
+        if (sweep_first_burst_old != sweep_first_old)
+            fail($sformatf("BURST old from offset %0d, expected the STATUS switch at %0d",
+                           sweep_first_burst_old, sweep_first_old));
         if (sweep_first_taken != sweep_first_old + 1)
             fail($sformatf("CONTROL taken from offset %0d, expected one offset after the STATUS switch at %0d",
                            sweep_first_taken, sweep_first_old));
@@ -2487,7 +2586,7 @@ module capoeira_cr_tb;
         void'($urandom(seed));
         $display("Run test=%s case=%s seed=%0d test_mode=%0d period %0.3f ns", test_name, case_name, seed, test_mode, period_ns);
 
-        if (!load_case(case_name))
+        if (!load_case(case_name, 1'b0))
             finish_run();
 
         clocks_on    = 1'b1;
