@@ -83,9 +83,24 @@ and interrupt registers keep at least 1.1 ns.
    smp_valid      -> u_sequencer.burst_length[8]/D          slack 2.035
    dec_in_valid   -> u_reg_port.u_file.irq_status[3]/D      slack 3.444
 
+Detailed route
+==============
+
+The detailed route took 46 minutes at 8 threads, against 2 to 3 hours in
+r11 and r13, and ended its 12 iterations with 114 router markers: 103
+NS-metal markers, which the final stage patches, and 11 metal spacing
+markers, which the post-route passes reroute.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 114.
+   Total wire length = 2733383 um.
+   Total number of vias = 570571.
+   [INFO DRT-0267] cpu time = 04:32:49, elapsed time = 00:45:59, memory = 4492.39 (MB)
+
 Not yet run
 ===========
 
-The detailed route, the three post-route passes, the final stage, the
-base sign-off and own checks, the flight ECO and its sign-off had not run
-when this record was written.
+The three post-route passes, the final stage, the base sign-off and own
+checks, the flight ECO and its sign-off had not finished when this record
+was written.
