@@ -98,9 +98,39 @@ markers, which the post-route passes reroute.
    Total number of vias = 570571.
    [INFO DRT-0267] cpu time = 04:32:49, elapsed time = 00:45:59, memory = 4492.39 (MB)
 
+Post-route passes and final stage
+=================================
+
+The three passes took 1 hour 4 minutes, 38 minutes and 25 minutes after
+their extractions, against 2 hours 35 minutes, 1 hour 11 minutes and 50
+minutes in r23, because they started from fewer faults. The second and
+third passes each resized one clock leaf before their repair, and the third
+laid one net that its buffering had left without a wire. The final stage
+took 4 minutes, relaid the six tie nets and patched 101 of the 102 router
+markers along the macro edges.
+
+.. table:: Table 1. Post-route passes
+
+   ====== ==================== ================ =========== ======== =========== =========
+   Pass   Pins over 1.2 ns     Setup at ss      Cells       Nets     Antenna     Router
+          before, after        after (ns)       changed     rerouted nets left   markers
+   ====== ==================== ================ =========== ======== =========== =========
+   first  166, 0               +0.318           406         1,071    3           566
+   second 39, 0                +0.224           140         300      0           449
+   third  9, 0                 +0.230           17          54       0           224
+   ====== ==================== ================ =========== ======== =========== =========
+
+The setup figures are the flow's own, on its extraction with the kit's
+max rules for the second and third passes. The floorplan check passed on
+the final database with the spine at 58.7% and the east gap at 63.9%, both
+open against about 55%, and the west gap at 53.0%. The route budget found
+no gap over its tracks.
+
+.. image:: r25_final.png
+   :width: 600
+
 Not yet run
 ===========
 
-The three post-route passes, the final stage, the base sign-off and own
-checks, the flight ECO and its sign-off had not finished when this record
-was written.
+The base sign-off and own checks were running when this record was
+written. The flight ECO and its sign-off have not run.

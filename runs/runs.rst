@@ -46,7 +46,7 @@ its figures at the slow corner. Each run has a record beside this file.
                       sign-off
    r23   ff5de96 (25) GDS, sign-off  +0.320   0          +0.064   n/a       2     90,080 cells, 578,517 um2
    r24   ff21384 (26) GDS, sign-off  +0.322   0          +0.064   n/a       0     90,080 cells, 578,519 um2
-   r25   e50dd0e (27) detailed route 0.00     0          not run  0         114   80,306 cells (28)
+   r25   e50dd0e (27) GDS            +0.230   0          +0.000   0         224   80,306 cells (28)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -110,9 +110,9 @@ routing faults; every check passed, and the first run failed only on the
 two stale pending rows of r23, and the second, with them removed, gave
 SIGNOFF PASS. (27) The RTL of commit d55211e with the flow of
 commit e50dd0e (make final from an empty build folder), stage reached
-when the record was written; WNS and TNS on the global-route parasitics
-after the stage's repair (-0.26 ns before it), DRC as the router's
-markers. (28) Synthesized.
+when the record was written; WNS, TNS and hold from the flow's own report
+after the third post-route pass, DRC as the router's markers after it;
+no overflow at global route. (28) Synthesized.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
