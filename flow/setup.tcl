@@ -128,11 +128,10 @@ proc open_report_stage {name} {
 # where the legalizer finds no site within reach. The floorplan records those
 # keep-out areas with the database. Each such cell is moved out by the
 # shortest of the four ways that clears them, and the legalizer takes it from
-# there. A cell on a net of a fixed capture flop or a macro output, a buffer
-# or tie cell on a macro net, and every clock tree buffer may stand in a
-# keep-out area, since the read channels are there for exactly those cells.
-# The blockages turn soft, so that the legalizer keeps such cells where they
-# stand.
+# there. Capture flops, the repeaters and tie cells on their nets and on
+# macro nets, and every clock tree buffer may stand in a keep-out area, since
+# the read channels are there for exactly those cells. The blockages turn
+# soft, so that the legalizer keeps such cells where they stand.
 proc clear_blockages {} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -194,14 +193,39 @@ proc box_hit {obstacles x y width height} {
     return ""
 }
 
+# A capture flop takes its D from a macro output, directly or through the
+# repeaters of a long read net. It is recognized by that net rather than by
+# its placement status, because repair unfixes a capture flop that it resizes.
+proc capture_flop {inst} {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
+    set net [$d getNet]
+    for {set step 0} {$step < 8} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {buf|dlygate} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 # Clock, scan-enable and scan-data pins do not count, because those nets
-# reach the capture flops from every part of the block. Flops and gates that
-# drive macro inputs stand in the spine like the rest of the logic.
+# reach the capture flops from every part of the block. Apart from capture
+# flops, only repeaters and tie cells may stay, on a net of a macro or a
+# capture flop. Flops and gates that drive macro inputs stand in the spine
+# like the rest of the logic.
 set shared_pins {CLK SCD SCE}
 
 proc keepout_allowed {inst} {
     if {[string match clock_* [$inst getName]]} { return 1 }
-    set logic [expr {![regexp {buf|inv|dlygate|conb} [[$inst getMaster] getName]]}]
+    if {[capture_flop $inst]} { return 1 }
+    if {![regexp {buf|inv|dlygate|conb} [[$inst getMaster] getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in $::shared_pins} continue
         set net [$iterm getNet]
@@ -209,9 +233,7 @@ proc keepout_allowed {inst} {
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [[$other getMTerm] getName] in $::shared_pins} continue
-            if {[[$neighbour getMaster] isBlock]} {
-                if {!$logic || [$other isOutputSignal]} { return 1 }
-            } elseif {[$neighbour getPlacementStatus] eq "FIRM"} {
+            if {[[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] eq "FIRM" || [capture_flop $neighbour]} {
                 return 1
             }
         }
