@@ -35,6 +35,29 @@ global_route -allow_congestion -verbose -congestion_iterations 30 \
     -congestion_report_file $build_dir/groute/congestion.rpt
 
 # ------------------------------------------------------------------------------
+# Read nets
+# ------------------------------------------------------------------------------
+# A read net that runs straight from a macro output to its capture flop is at
+# most about 105 um long (run r25), but its global route leaves the macro's
+# edge gcell by a detour and came to 60 to 90 fF against the SRAM view's
+# 27.56 fF. In r25 repair buffered such nets, the repeaters found room only
+# 60 to 150 um along the full read channel, and two dout1 pins of spectrum
+# bank 1 drove 38.6 and 35.8 fF in the sign-off. These nets are kept from
+# the repair below. Their antenna diodes come after it.
+set read_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![capture_flop $inst]} continue
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            $net setDoNotTouch 1
+            lappend read_nets $net
+        }
+    }
+}
+puts "groute: [llength $read_nets] read nets kept from repair"
+
+# ------------------------------------------------------------------------------
 # Repair on route parasitics
 # ------------------------------------------------------------------------------
 # Slew, load and setup are repaired on the global routes, and the nets that
@@ -46,6 +69,7 @@ report_wns -max
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+foreach net $read_nets { $net setDoNotTouch 0 }
 clear_blockages
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion_repair.rpt
