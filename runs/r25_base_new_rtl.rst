@@ -6,7 +6,7 @@ Run
 ===
 
 ``make final`` at 8 threads from an empty build folder, with the RTL of
-commit d55211e and the flow of commit e50dd0e. The RTL latches the burst
+commit d55211e and the flow of commit e50dd0e, then the base sign-off. The RTL latches the burst
 fields, C and the error bits at the edge of their own transfer, so the
 layouts r18 to r24 no longer match it. This record holds the stages that
 had finished when it was written. Synthesis to global route took about
@@ -129,8 +129,79 @@ no gap over its tracks.
 .. image:: r25_final.png
    :width: 600
 
+Sign-off
+========
+
+The base sign-off (``signoff run --record``) and the own checks of ``make
+signoff-base`` ran side by side on the final database. The verdict is
+**SIGNOFF FAIL** for ``capoeira_cr`` on three checks, and every other check
+passed, among them setup and hold in both modes, clocks, antennas, LVS,
+equivalence, the rtl check, IR, the gate-level runs, coverage and mutants.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 3 pins over; worst place6334/A 1.353 ns (at most 1.2),
+              u_fft.spectrum_bank[2].u_ram.read_data[21]$_DFF_P_/SCD 1.327 ns (at most 1.2)
+         fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_fft.spectrum_bank[1].u_ram.u_macro/dout1[3]
+              38.64 fF (at most 27.56), u_fft.spectrum_bank[1].u_ram.u_macro/dout1[2] 35.84 fF (at most 27.56)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/met4: 1 in .../routing/violations.txt: net7577 at 1133.370 1066.075 um
+   FAIL  drc          3 of 4 items passed
+         fail rule/m4.2: 1 of 'm4.2 : min. m4 spacing : 0.3um' at (1133.67, 1066.07) in capoeira_cr
+   SIGNOFF FAIL capoeira_cr (not signed off): 26 passed; failed: routing, drc, electrical
+
+The slew misses sit on one net. The third pass resized ``place6334``, which
+stood beside the capture flop that drives it in the south read channel, and
+the legalization step moved it 450 um across spectrum bank 2, because the
+keep-out rule of commit e50dd0e kept repeaters only beside fixed capture
+flops and repair unfixes the capture flops that it resizes (115 of 176).
+Commit 9bc360b recognizes capture flops by their read net.
+
+The load misses sit on two read nets of spectrum bank 1, whose capture
+flops stand 27 um from their pins. The global route of such a net leaves
+the macro's edge gcell by a detour, its repair saw 60 to 90 fF on ten read
+nets and buffered them, and the repeaters found room only at x 1463 um and
+1534 um in the full north read channel, so the routed net ran out and back.
+Commit ac00b7d keeps the read nets that run straight to a capture flop from
+that repair.
+
+The routing and DRC fault is one met4 wire of net7577, which ends 0.05 um
+below the ``addr1[5]`` pin at the bottom edge of spectrum bank 1. The final
+stage patches only NS-metal markers at the macro edges (101 of 102 here), so
+this spacing marker stays. No fix has been made for it yet.
+
+Table 2 gives the figures against r24, the last base of the RTL of commit
+cc10aed.
+
+.. table:: Table 2. Base sign-off and own-check figures
+
+   ================================== ================= =================
+   Figure                             r24               r25
+   ================================== ================= =================
+   Setup at ss, func and shift (ns)   +0.322, +0.512    +0.227, +0.967
+   Hold at ff and ss (ns)             +0.064, +0.231    +0.062, +0.337
+   Clock pins at tt (ps)              128.1             126.8
+   Clock skew and insertion, ss (ns)  0.597, 3.455      0.479, 3.337
+   Clock skew at ff (ns)              0.245             0.246
+   Slew pins over 1.2 ns at ss        0                 3
+   Load pins over limit               0                 2
+   Routing and DRC faults             0, 0              1, 1
+   IR drop                            0.30%             0.30%
+   Power, workload at tt (mW)         not recorded here 83.15
+   Hold buffers                       0.045%            0.010%
+   Idle power                         not run           9.9%
+   Scan shift, 16 chains              not run           pass
+   ================================== ================= =================
+
+The idle-power check gave 2.979 mW idle against 29.964 mW busy. The finding
+R3 report counts 22 items against the 2,712 changes that the flight ECO may
+make. The rebuild with commits 9bc360b and ac00b7d started from the
+floorplan stage when this record was written.
+
 Not yet run
 ===========
 
-The base sign-off and own checks were running when this record was
-written. The flight ECO and its sign-off have not run.
+The flight ECO of this RTL and its sign-off have not run. A trial of the
+ECO on this base was stopped in its first pass when the base was found to
+need the two fixes; it had started from 37 pins over 0.9 ns.

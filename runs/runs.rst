@@ -46,7 +46,7 @@ its figures at the slow corner. Each run has a record beside this file.
                       sign-off
    r23   ff5de96 (25) GDS, sign-off  +0.320   0          +0.064   n/a       2     90,080 cells, 578,517 um2
    r24   ff21384 (26) GDS, sign-off  +0.322   0          +0.064   n/a       0     90,080 cells, 578,519 um2
-   r25   e50dd0e (27) GDS            +0.230   0          +0.000   0         224   80,306 cells (28)
+   r25   e50dd0e (27) GDS, sign-off  +0.227   0          +0.062   0         1     90,405 cells, 574,001 um2 (28)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -109,12 +109,12 @@ kept build folder); WNS, TNS and hold from the sign-off command, DRC as its
 routing faults; every check passed, and the first run failed only on the
 two stale pending rows of r23, and the second, with them removed, gave
 SIGNOFF PASS. (27) The RTL of commit d55211e with the flow of
-commit e50dd0e (make final from an empty build folder), stage reached
-when the record was written; WNS, TNS and hold from the flow's own report
-after the third post-route pass, DRC as the router's markers after it;
-no overflow at global route. (28) Synthesized.
+commit e50dd0e (make final from an empty build folder) and the base
+sign-off; WNS, TNS and hold from the sign-off command, DRC as its routing
+faults; no overflow at global route; SIGNOFF FAIL on 3 slew pins, 2 SRAM
+output loads and 1 met4 spacing fault. (28) 80,306 synthesized cells.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18, r20 and r22 to r24 from the sign-off command on the routed and
+r16, r18, r20 and r22 to r25 from the sign-off command on the routed and
 extracted database, and of r21 from the kit's max rules.
