@@ -8,15 +8,24 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r24](runs/r24_final.png)
+![Final layout, run r25](runs/r25_final.png)
 
 The current RTL (commit d55211e) latches the burst fields, C and the error
 bits at the edge of their own transfer, as the Interface Specification,
-section 2.2 and Tables 4 and 7, requires. Neither revision of it is laid out
-and signed off yet: its base, run r25, is being built (runs/runs.rst gives the
-stage reached). The layouts, figures and sign-off results below come from
-runs r18 to r24 of the RTL of commit cc10aed, which latched those fields one
-edge late.
+section 2.2 and Tables 4 and 7, requires. Neither revision of it is signed
+off. Its base, run r25, was built from an empty build folder to GDS in about
+four hours and gives **SIGNOFF FAIL** for `capoeira_cr`: 3 pins over 1.2 ns
+on one net, whose buffer the third post-route pass moved 450 um out of a read
+channel, 2 SRAM outputs over their 27.56 fF load on read nets that the
+global-route repair had buffered far along the channel, and one met4 spacing
+fault at an SRAM pin. Setup (+0.227 ns), hold (+0.062 ns at ff), clocks,
+antennas, LVS, equivalence, IR, the gate-level runs, coverage, mutants and
+every own check passed (runs/r25_base_new_rtl.rst). The flow now keeps
+repeaters beside every capture flop (commit 9bc360b) and keeps the short
+read nets from that repair (commit ac00b7d), and the base is being rebuilt
+with both. The flight revision of this RTL has not been built. The figures
+in the table below come from runs r18 to r24 of the RTL of commit cc10aed,
+which latched those fields one edge late, unless r25 is named.
 
 On that RTL, the engineering-model revision gave **SIGNOFF PASS** for
 `capoeira_cr` in both modes (run r24): setup, hold, slew, load, routing, antennas, DRC, LVS,
@@ -27,11 +36,7 @@ inputs had not changed since run r23, so it was not a build from a clean
 checkout, and the closing run of the project is still to come. The clock
 report, the hold-buffer area, the finding R3 report and the floorplan check
 passed on it, and the scan shift and idle-power simulations were not run on
-it (they passed on r18). The base is not signed off on one
-target of the plan: the spine, the east gap and the west gap are placed
-above the planned 55% (59.3%, 64.5% and 56.0% on the final database), after
-three floorplans (r11 to r13) that could not bring them down inside the
-frozen outline.
+it (they passed on r18).
 
 Run r24 is the first base built with the post-route stage of trial r21,
 which removes the wires of the nets beside a changed cell after the
@@ -39,10 +44,14 @@ incremental global route rather than before it, so that rerouted nets no
 longer run round wires that the router still counts. Its second pass
 started from 36 pins over 1.2 ns instead of 284. Run r23, the same build
 before two fixes, failed on three clock pins (167 ps at tt) and two met4
-spacing faults at a tie net. The base figures in the table below come from
-r18, the earlier flow, unless r24 is named.
+spacing faults at a tie net.
 
-The flight revision was last signed off as trial r22, the three-pass ECO of
+No base meets one target of the plan: the spine and the east gap are placed
+above the planned 55% (58.7% and 63.9% on the final database of r25), after
+three floorplans (r11 to r13) that could not bring them down inside the
+frozen outline.
+
+The flight revision of the RTL of commit cc10aed was last signed off as trial r22, the three-pass ECO of
 commit ff5de96 on a copy of the r18 base. It gives **SIGNOFF FAIL** for
 `capoeira_cr_flight` on four pins over 0.9 ns (worst 0.979 ns) on two long
 nets, and on the three pending rows of r20 that no longer matched a fault.
@@ -57,40 +66,39 @@ made.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Base figures come
-from the sign-off command and the own checks on run r18 (flow of commits
-f835068, e3f2d5c and dd39290, RTL of commit cc10aed)
-unless another run is named; r11 is the clean build of commit 0222950.
+Each figure names the run that gave it (runs/runs.rst). Run r25 is the base
+of the current RTL (commit d55211e, flow of commit e50dd0e), built from an
+empty build folder; r24 and r18 are bases of the RTL of commit cc10aed.
 Flight figures come from trial r22, the flight ECO of commit ff5de96 on a
 copy of the r18 base, its sign-off with the configuration of the same commit,
-and its own checks.
+and its own checks. No flight revision of the current RTL has been built.
 
 | Target | Specification | Base | Flight (trial r22) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,327 synthesized cells; 90,212 placed with scan, tree, diodes and repair (579,168 um2) (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.322 ns (r24); +0.260 ns (r18); -0.585 ns (r16) | +0.279 ns |
-| Shift mode, setup at ss | no negative slack | +0.512 ns (r24); +0.260 ns (r18) | +1.181 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.064 ns at ff, +0.231 ns at ss (r24); +0.052 ns at ff (r18) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, worst 1.131 ns; 0 over their load (r18); 38 pins in r16 | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 128.1 ps (r24); 167.2 ps in r23 | pass, 130.1 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.597 ns (r24); 0.587 ns (r18) | 0.602 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.455 ns (r24); 3.461 ns (r18) | 3.448 ns |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.219 ns worst at the sinks (r18) | 0.222 ns worst at the sinks |
-| Hold buffers | under 8% of cell area | 0.045% (260.2 um2) (r24); 0.043% (r18) | 0.043%, no hold buffer added |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r25 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
+| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,405 placed with scan, tree, diodes and repair (574,001 um2) (r25); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.227 ns (r25); +0.322 ns (r24); +0.260 ns (r18); -0.585 ns (r16) | +0.279 ns |
+| Shift mode, setup at ss | no negative slack | +0.967 ns (r25); +0.512 ns (r24); +0.260 ns (r18) | +1.181 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.062 ns at ff, +0.337 ns at ss (r25); +0.064 ns at ff, +0.231 ns at ss (r24) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 3 pins over at ss on one net, worst 1.353 ns, and 2 SRAM outputs over their load, 38.6 fF against 27.56 fF (r25): not met; 0 and 0 (r24, r18) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 126.8 ps (r25); 128.1 ps (r24); 167.2 ps in r23 | pass, 130.1 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.479 ns (r25); 0.597 ns (r24) | 0.602 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.337 ns (r25); 3.455 ns (r24) | 3.448 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.198 ns worst at the sinks (r25); 0.219 ns (r18) | 0.222 ns worst at the sinks |
+| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r25); 0.045% (r24) | 0.043%, no hold buffer added |
 | Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
-| Idle standard-cell power | at most 15% of full load | 10.2% (3.124 of 30.728 mW) (r18) | 10.1% (3.122 of 30.887 mW) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r24, r18) | 0.30% (5.45 mV) |
-| Global-route overflow | none | 0 (r11, r13); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 0 faults; DRC and LVS clean (r24, r18); 2 met4 spacing faults in r23 | 0 faults; DRC and LVS clean |
-| Antenna | no violation | 0 nets (r18, r16); 4 in r13 | 0 nets |
-| rtl check | every register matches | pass (r18, r16, r13); 46 registers in r11 | pass |
-| Region density | about 55% | after placement spine 55.7%, east gap 61.9% (r13); on the final database spine 59.3%, east gap 64.6%, west gap 55.4% (r18): not met | as its base |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.979 of 29.964 mW) (r25); 10.2% (r18) | 10.1% (3.122 of 30.887 mW) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r25, r24, r18) | 0.30% (5.45 mV) |
+| Global-route overflow | none | 0 (r25, r13, r11); 3,114 edges in r12 | no global route of its own |
+| Routing | no violation | 1 met4 spacing fault at an SRAM pin, also the one DRC marker, LVS clean (r25): not met; 0 faults, DRC and LVS clean (r24, r18) | 0 faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r25, r24, r18); 4 in r13 | 0 nets |
+| rtl check | every register matches | pass (r25, r18, r13); 46 registers in r11 | pass |
+| Region density | about 55% | on the final database spine 58.7%, east gap 63.9%, west gap 53.0% (r25), after placement 55.0% and 61.5%; spine 59.3%, east gap 64.5%, west gap 56.0% (r24): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,179 flops (r18) | not run |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r25); 6,179 flops (r18) | not run |
 | Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r18 sign-off) | pass, 99.7% and 99.7% |
-| Mutants | 85% all, 70% control | 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r25 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
+| Mutants | 85% all, 70% control | 96.7% and 85.0% (r25 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
 
 ## RTL freeze
 
@@ -260,14 +268,14 @@ Open items stand in signoff/pending. Known weaknesses:
 - Two surviving mutants (a clock gate's test pin inverted, the intake clock
   enable stuck at 1) only add clock edges to idle groups. The sign-off bench
   may not look inside the design, and the mutants are drawn on the RTL without
-  its assertions, so no test catches them; three more change no reachable
+  its assertions, so no test catches them; two more change no reachable
   state. doc/test_plan.rst gives the reasons.
-- A `make signoff` from an empty build folder runs longer than a working
-  session: the detailed route took 2 to 3 hours (r11, r13), the three
-  post-route passes about 4.5 hours (r16, r18), the base sign-off and own
-  checks about 1.2 hours (r18), and the three-pass ECO about 4 hours (r22),
-  all at 7 or 8 threads. In r23 the three passes took 4 hours 36 minutes.
-  The stages restart from the first whose inputs changed in
+- A `make signoff` from an empty build folder may run longer than a working
+  session. Run r25 reached GDS in about four hours at 8 threads (detailed
+  route 46 minutes, the three post-route passes 2 hours 7 minutes), and its
+  base sign-off and own checks, run side by side, took about 35 minutes.
+  The three-pass ECO took about 4 hours on the r18 base (r22) and has not
+  run on r25. The stages restart from the first whose inputs changed in
   content, so such a run can go on from a kept build folder.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
