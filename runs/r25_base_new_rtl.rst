@@ -169,7 +169,13 @@ that repair.
 The routing and DRC fault is one met4 wire of net7577, which ends 0.05 um
 below the ``addr1[5]`` pin at the bottom edge of spectrum bank 1. The final
 stage patches only NS-metal markers at the macro edges (101 of 102 here), so
-this spacing marker stays. No fix has been made for it yet.
+this spacing marker stays. A trial of the final stage on r25's third-pass
+database laid the met4 of such a net again from its via, with the jog 0.5 um
+outside the edge. It relaid net7577, but the new jog met the met4 of
+``u_fft.bank_read_row[15]`` at y 1065.42 um (3 spacing faults in the
+sign-off's routing check), so a relay at a fixed offset was not kept. A
+relay must find a free track among the neighbouring wires, and no fix has
+been made yet.
 
 Table 2 gives the figures against r24, the last base of the RTL of commit
 cc10aed.
