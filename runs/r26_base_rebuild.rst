@@ -46,10 +46,27 @@ spacing markers and 2 shorts, which the post-route passes reroute.
    [INFO DRT-0199]   Number of violations = 115.
    [INFO DRT-0267] cpu time = 04:30:57, elapsed time = 00:46:55, memory = 4406.15 (MB)
 
+First post-route pass
+=====================
+
+The first pass started from 182 pins over 1.2 ns and setup at +0.239 ns on
+its extraction. After its repair, ``dout1[3]`` of spectrum bank 1 still
+drove 0.04 pF against 0.03 pF, although its read net now runs straight to
+its capture flop 27 um from the pin, with one antenna diode 21 um past the
+flop. So the load comes from the routed net itself, and commit ac00b7d
+removed only the repeaters, not the miss. The cause of the routed length
+has not been found.
+
+.. code-block:: text
+
+   post_route: before setup slow worst   0.239 ns
+   post_route: before max transition over 1.2 ns: 182 pins
+   u_fft.spectrum_bank[1].u_ram.u_macro/dout1[3]    0.03    0.04   -0.01 (VIOLATED)
+
 Not yet run
 ===========
 
-The post-route passes were running when this record was written. The
+The first post-route pass was rerouting when this record was written. The
 final stage, the base sign-off, the flight ECO and its sign-off have not
 run. The met4 spacing fault at a macro pin's edge that r25 showed has no
 fix in this run.
