@@ -22,8 +22,10 @@ fault at an SRAM pin. Setup (+0.227 ns), hold (+0.062 ns at ff), clocks,
 antennas, LVS, equivalence, IR, the gate-level runs, coverage, mutants and
 every own check passed (runs/r25_base_new_rtl.rst). The flow now keeps
 repeaters beside every capture flop (commit 9bc360b) and keeps the short
-read nets from that repair (commit ac00b7d), and the base is being rebuilt
-with both. The flight revision of this RTL has not been built. The figures
+read nets from that repair (commit ac00b7d). The rebuild with both, run
+r26, reached the first post-route pass, where the unbuffered read net of
+spectrum bank 1's dout1[3] still drove 0.04 pF, so the load miss has a
+cause in the routed net that is not yet found. The flight revision of this RTL has not been built. The figures
 in the table below come from runs r18 to r24 of the RTL of commit cc10aed,
 which latched those fields one edge late, unless r25 is named.
 
