@@ -107,3 +107,102 @@ proc post_pass_prepare {} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Read nets led round a full column
+# ------------------------------------------------------------------------------
+# The global router can guide an SRAM output round a full met4 column above
+# the macro edge, and repair leaves the net alone because its Steiner
+# estimate is the short hop to the capture flop. In r26 spectrum bank 1's
+# dout1[3] ran 320 um along the macro edge and back for pins 78 um apart and
+# drove 38 fF against the SRAM's 27.56 fF. Such a net loses its wire and its
+# guides, gets guides on li1 to met4 over its pins' box and one gcell round
+# it, and the detailed router lays it there, in the second and third passes.
+# An antenna round follows if the new wires need one.
+proc wire_length {wire} {
+    set total 0
+    set last {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {[llength $last]} {
+                set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set last {}
+        }
+    }
+    return $total
+}
+
+proc pins_span {net} {
+    set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+    set xs [lmap box $boxes { $box xCenter }]
+    set ys [lmap box $boxes { $box yCenter }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc read_detours {excess} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $excess]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            set length [wire_length [$net getWire]]
+            set span   [pins_span $net]
+            if {$length - $span <= $limit} continue
+            puts [format "read_detours: %s/%s routed %.1f um for pins %.1f um apart" [$inst getName] \
+                      [[$iterm getMTerm] getName] [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc guide_read_nets {nets} {
+    set gcell [ord::microns_to_dbu 6.9]
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+        set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+        set x1 [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] / $gcell - 1) * $gcell}]
+        set y1 [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / $gcell - 1) * $gcell}]
+        set x2 [expr {([tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] / $gcell + 2) * $gcell}]
+        set y2 [expr {([tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / $gcell + 2) * $gcell}]
+        foreach name {li1 met1 met2 met3 met4} {
+            set layer [[ord::get_db_tech] findLayer $name]
+            set rect  [odb::Rect]
+            $rect init $x1 $y1 $x2 $y2
+            odb::dbGuide_create $net $layer $layer $rect false
+        }
+    }
+}
+
+proc reroute_read_detours {} {
+    global post_dir end_iteration
+    set nets [read_detours 40.0]
+    if {![llength $nets]} return
+    guide_read_nets $nets
+    route_detailed $end_iteration
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { error "post_route: [$net getName] has no wire after its reroute" }
+        puts [format "read_detours: %s now %.1f um" [$net getName] [ord::dbu_to_microns [wire_length $wire]]]
+    }
+    if {[check_antennas -report_file $post_dir/antennas_detours.rpt]} {
+        repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+        route_detailed $end_iteration
+    }
+}
+
+proc post_pass_finish {} {
+    reroute_read_detours
+}

@@ -47,6 +47,8 @@ proc post_pass_prepare {} {
 # pins' box and one gcell round it, and the router lays it.
 proc post_pass_finish {} {
     global block end_iteration
+    reroute_read_detours
+
     set open {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
