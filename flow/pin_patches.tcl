@@ -156,6 +156,11 @@ proc relay_tie_routes {label} {
 # track nor reaches past the pin. Only the router's check is read here, on a
 # strip along each macro edge. The check keeps the design that it first read,
 # so the result is left to the sign-off's own routing check.
+#
+# A wire that jogs just outside a pin's top or bottom edge leaves a notch of
+# its own net between the jog and the pin, which the sign-off's DRC flags as
+# met4 spacing (r25: 0.05 um at spectrum bank 1's addr1[5]). Such a notch is
+# filled by a patch over the marker's width, one wire width past each side.
 proc macro_edge_markers {report} {
     set block [ord::get_db_block]
     set strip [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -200,7 +205,7 @@ proc patch_macro_pins {report label} {
     set patched 0
     foreach marker $markers {
         lassign $marker type layer_name nets mx1 my1 mx2 my2
-        if {$type ne "NS Metal" || [llength $nets] != 1} continue
+        if {$type ni {"NS Metal" "Metal Spacing"} || [llength $nets] != 1} continue
         set net   [$block findNet [lindex $nets 0]]
         set layer [[ord::get_db_tech] findLayer $layer_name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -210,8 +215,12 @@ proc patch_macro_pins {report label} {
             if {![[[$iterm getInst] getMaster] isBlock]} continue
             set pin [$iterm getBBox]
             lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] px1 py1 px2 py2
-            if {$mx1 < $px1 || $mx2 > $px2 || $my1 < $py1 || $my2 > $py2} continue
-            if {$mx2 == $px2 && $mx1 > $px1} {
+            if {$type eq "Metal Spacing"} {
+                if {$mx1 < $px1 || $mx2 > $px2 || ($my2 != $py1 && $my1 != $py2)} continue
+                set patch [list $mx1 [expr {$my1 - $width}] $mx2 [expr {$my2 + $width}]]
+            } elseif {$mx1 < $px1 || $mx2 > $px2 || $my1 < $py1 || $my2 > $py2} {
+                continue
+            } elseif {$mx2 == $px2 && $mx1 > $px1} {
                 set patch [list [expr {$px2 - $width}] $py1 [expr {$mx1 + $width}] $py2]
             } elseif {$mx1 == $px1 && $mx2 < $px2} {
                 set patch [list [expr {$mx2 - $width}] $py1 [expr {$px1 + $width}] $py2]
