@@ -38,6 +38,58 @@ proc post_pass_prepare {} {
 }
 
 # ------------------------------------------------------------------------------
+# Read nets over the SRAM fanout
+# ------------------------------------------------------------------------------
+# The SRAM views allow four loads on an output (default_max_fanout), and
+# antenna diodes count among them. In r26 soft_i_ram's dout0[4] kept the
+# four diodes that the global route had given its detour after the second
+# pass relaid it 62 um shorter, which made five loads. Such a net loses its
+# diodes and is relaid like a detour, and antenna rounds add back what its
+# new wire needs, at most three.
+set sram_max_fanout 4
+
+proc strip_read_diodes {} {
+    global block sram_max_fanout
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            if {[llength [$net getITerms]] - 1 <= $sram_max_fanout} continue
+            set diodes {}
+            foreach load [$net getITerms] {
+                if {[string match *diode* [[[$load getInst] getMaster] getName]]} { lappend diodes [$load getInst] }
+            }
+            if {![llength $diodes]} continue
+            puts [format "post_route: %s/%s has %d loads, %d diodes removed" [$inst getName] \
+                      [[$iterm getMTerm] getName] [expr {[llength [$net getITerms]] - 1}] [llength $diodes]]
+            foreach diode $diodes { odb::dbInst_destroy $diode }
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc relay_crowded_read_nets {} {
+    global post_dir end_iteration
+    set nets [strip_read_diodes]
+    if {![llength $nets]} return
+    guide_read_nets $nets
+    route_detailed $end_iteration
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas -report_file $post_dir/antennas_fanout_$round.rpt]} break
+        repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+        route_detailed $end_iteration
+    }
+    foreach net $nets {
+        puts [format "post_route: %s now %.1f um with %d loads" [$net getName] \
+                  [ord::dbu_to_microns [wire_length [$net getWire]]] [expr {[llength [$net getITerms]] - 1}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Nets left without a wire
 # ------------------------------------------------------------------------------
 # A net that the buffering above makes before the incremental global route
@@ -48,6 +100,7 @@ proc post_pass_prepare {} {
 proc post_pass_finish {} {
     global block end_iteration
     reroute_read_detours
+    relay_crowded_read_nets
 
     set open {}
     foreach net [$block getNets] {
