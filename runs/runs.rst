@@ -47,7 +47,8 @@ its figures at the slow corner. Each run has a record beside this file.
    r23   ff5de96 (25) GDS, sign-off  +0.320   0          +0.064   n/a       2     90,080 cells, 578,517 um2
    r24   ff21384 (26) GDS, sign-off  +0.322   0          +0.064   n/a       0     90,080 cells, 578,519 um2
    r25   e50dd0e (27) GDS, sign-off  +0.227   0          +0.062   0         1     90,405 cells, 574,001 um2 (28)
-   r26   ac00b7d (29) detailed route 0.00     0          not run  0         115   80,306 cells (28)
+   r26   b9214ed (29) GDS, sign-off  +0.202   0          +0.066   0         0     90,710 cells, 574,831 um2 (28)
+   r27   44cfa46 (30) GDS, sign-off  +0.202   0          +0.066   0         0     90,706 cells, 574,821 um2 (28)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -114,11 +115,16 @@ commit e50dd0e (make final from an empty build folder) and the base
 sign-off; WNS, TNS and hold from the sign-off command, DRC as its routing
 faults; no overflow at global route; SIGNOFF FAIL on 3 slew pins, 2 SRAM
 output loads and 1 met4 spacing fault. (28) 80,306 synthesized cells. (29) The files of commit ac00b7d from the floorplan
-stage (make final in the kept build folder), stage reached when the record
-was written; WNS and TNS on the global-route parasitics after the stage's
-repair (-0.23 ns before it), DRC as the router's markers.
+stage to the first post-route pass, of commit 4cdb30c in the second pass
+and of commit b9214ed in the third pass and the final stage (make final in
+the kept build folder of r25), and the base sign-off; WNS, TNS and hold from
+the sign-off command, DRC as its routing faults; SIGNOFF FAIL only on the
+two pending rows of r25 that no longer matched a fault. (30) The third
+pass and the final stage of commit 44cfa46 on the second pass of r26, and
+the base sign-off; WNS, TNS and hold from the sign-off command, DRC as its
+routing faults; SIGNOFF PASS.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18, r20 and r22 to r25 from the sign-off command on the routed and
+r16, r18, r20 and r22 to r27 from the sign-off command on the routed and
 extracted database, and of r21 from the kit's max rules.
