@@ -8,99 +8,88 @@ three-point refinement, measures the phase with a vectoring CORDIC and sends the
 burst back derotated. It is hardened as one sky130hd block (`capoeira_cr`) with
 eight OpenRAM SRAMs, at 79 MHz.
 
-![Final layout, run r25](runs/r25_final.png)
+![Final layout, run r27](runs/r27_final.png)
 
 The current RTL (commit d55211e) latches the burst fields, C and the error
 bits at the edge of their own transfer, as the Interface Specification,
-section 2.2 and Tables 4 and 7, requires. Neither revision of it is signed
-off. Its base, run r25, was built from an empty build folder to GDS in about
-four hours and gives **SIGNOFF FAIL** for `capoeira_cr`: 3 pins over 1.2 ns
-on one net, whose buffer the third post-route pass moved 450 um out of a read
-channel, 2 SRAM outputs over their 27.56 fF load on read nets that the
-global-route repair had buffered far along the channel, and one met4 spacing
-fault at an SRAM pin. Setup (+0.227 ns), hold (+0.062 ns at ff), clocks,
-antennas, LVS, equivalence, IR, the gate-level runs, coverage, mutants and
-every own check passed (runs/r25_base_new_rtl.rst). The flow now keeps
-repeaters beside every capture flop (commit 9bc360b) and keeps the short
-read nets from that repair (commit ac00b7d). The rebuild with both, run
-r26, reached the first post-route pass, where the unbuffered read net of
-spectrum bank 1's dout1[3] still drove 0.04 pF, so the load miss has a
-cause in the routed net that is not yet found. The flight revision of this RTL has not been built. The figures
-in the table below come from runs r18 to r24 of the RTL of commit cc10aed,
-which latched those fields one edge late, unless r25 is named.
+section 2.2 and Tables 4 and 7, requires. Its engineering-model revision,
+run r27, gives **SIGNOFF PASS** for `capoeira_cr` in both modes: setup
++0.202 ns (func) and +0.783 ns (shift) at ss, hold +0.066 ns at ff, no slew,
+load or fanout over its limit, no routing fault, DRC and LVS clean,
+antennas, equivalence, the rtl check, IR 0.30%, the gate-level runs,
+coverage and mutants (runs/r27_base_signoff.rst). Every own check passed on
+it. It was not built from a clean checkout: run r25 built the synthesis
+from an empty build folder, run r26 the floorplan to the second post-route
+pass in that folder, and r27 the third pass and the final stage, each
+stage from the files of the commit that the run record names. The figures
+in the table below come from r27 unless another run is named.
 
-On that RTL, the engineering-model revision gave **SIGNOFF PASS** for
-`capoeira_cr` in both modes (run r24): setup, hold, slew, load, routing, antennas, DRC, LVS,
-equivalence, the rtl check, IR, power, the clocks check, the gate-level
-simulations, coverage and mutants all passed. The run built the flow of
-commit ff21384 from the kept stages up to the second post-route pass, whose
-inputs had not changed since run r23, so it was not a build from a clean
-checkout, and the closing run of the project is still to come. The clock
-report, the hold-buffer area, the finding R3 report and the floorplan check
-passed on it, and the scan shift and idle-power simulations were not run on
-it (they passed on r18).
-
-Run r24 is the first base built with the post-route stage of trial r21,
-which removes the wires of the nets beside a changed cell after the
-incremental global route rather than before it, so that rerouted nets no
-longer run round wires that the router still counts. Its second pass
-started from 36 pins over 1.2 ns instead of 284. Run r23, the same build
-before two fixes, failed on three clock pins (167 ps at tt) and two met4
-spacing faults at a tie net.
+Runs r25 and r26 found faults of the flow that the current files mend. A
+repeater that repair resized beside a capture flop was moved 450 um out of
+its read channel (commit 9bc360b keeps it). Read nets that the global route led round a full met4 column above
+an SRAM edge drove up to 38.6 fF against the SRAM's 27.56 fF, so the second
+and third post-route passes relay any SRAM output net routed more than
+40 um beyond its pins' span (commit 4cdb30c, 320 to 77 um on the worst
+net). The antenna diodes of such a detour are removed with it, since they
+took one SRAM output to five loads against a limit of four (commit
+44cfa46). A met4 notch between a jog and an SRAM pin is filled in the final
+stage (commit b9214ed, tried on r25, where it removed the last DRC marker).
+Runs r25 and r26 gave SIGNOFF FAIL, and r26 failed only on the pending rows
+of r25 that no longer matched a fault.
 
 No base meets one target of the plan: the spine and the east gap are placed
-above the planned 55% (58.7% and 63.9% on the final database of r25), after
+above the planned 55% (58.8% and 63.8% on the final database of r27), after
 three floorplans (r11 to r13) that could not bring them down inside the
 frozen outline.
 
-The flight revision of the RTL of commit cc10aed was last signed off as trial r22, the three-pass ECO of
-commit ff5de96 on a copy of the r18 base. It gives **SIGNOFF FAIL** for
-`capoeira_cr_flight` on four pins over 0.9 ns (worst 0.979 ns) on two long
-nets, and on the three pending rows of r20 that no longer matched a fault.
-Setup (+0.279 ns at ss), hold at 60 ps (+0.028 ns at ff), antennas,
-routing, DRC, LVS, the frozen check, equivalence with the base RTL, IR and
-the bench passed, and the own change count passed with 904 changed
-instances against 2,706. The ECO now gives a long net a strong driver or
-splits it instead of buffering its loads (eco/long_nets.tcl), which has run
-only in a trial of its last pass. Every miss stands in signoff/pending with
-its figure and cause, and runs/ has the records. Release 1.0 has not been
-made.
+The flight revision of the current RTL has not been built or signed off,
+so Release 1.0 has not been made. The flight figures below come from trial
+r22, the three-pass ECO of commit ff5de96 on a copy of the r18 base of the
+RTL of commit cc10aed. It gave **SIGNOFF FAIL** for `capoeira_cr_flight` on
+four pins over 0.9 ns (worst 0.979 ns) on two long nets and on three stale
+pending rows. Setup (+0.279 ns at ss), hold at 60 ps (+0.028 ns at ff),
+antennas, routing, DRC, LVS, the frozen check, equivalence with the base
+RTL, IR and the bench passed, and the own change count passed with 904
+changed instances against 2,706. The ECO now gives a long net a strong
+driver or splits it instead of buffering its loads (eco/long_nets.tcl),
+which has run only in a trial of its last pass. Every miss stands in
+signoff/pending with its figure and cause, and runs/ has the records.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Run r25 is the base
-of the current RTL (commit d55211e, flow of commit e50dd0e), built from an
-empty build folder; r24 and r18 are bases of the RTL of commit cc10aed.
+Each figure names the run that gave it (runs/runs.rst). Run r27 is the
+signed-off base of the current RTL (commit d55211e, flow of commit 44cfa46),
+and r25 its first base; r24 and r18 are bases of the RTL of commit cc10aed.
 Flight figures come from trial r22, the flight ECO of commit ff5de96 on a
 copy of the r18 base, its sign-off with the configuration of the same commit,
 and its own checks. No flight revision of the current RTL has been built.
 
 | Target | Specification | Base | Flight (trial r22) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r25 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,405 placed with scan, tree, diodes and repair (574,001 um2) (r25); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.227 ns (r25); +0.322 ns (r24); +0.260 ns (r18); -0.585 ns (r16) | +0.279 ns |
-| Shift mode, setup at ss | no negative slack | +0.967 ns (r25); +0.512 ns (r24); +0.260 ns (r18) | +1.181 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.062 ns at ff, +0.337 ns at ss (r25); +0.064 ns at ff, +0.231 ns at ss (r24) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 3 pins over at ss on one net, worst 1.353 ns, and 2 SRAM outputs over their load, 38.6 fF against 27.56 fF (r25): not met; 0 and 0 (r24, r18) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 126.8 ps (r25); 128.1 ps (r24); 167.2 ps in r23 | pass, 130.1 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.479 ns (r25); 0.597 ns (r24) | 0.602 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.337 ns (r25); 3.455 ns (r24) | 3.448 ns |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.198 ns worst at the sinks (r25); 0.219 ns (r18) | 0.222 ns worst at the sinks |
-| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r25); 0.045% (r24) | 0.043%, no hold buffer added |
-| Flight ECO workload (finding R3) | within 3% of instances | 27 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,706 (r18); 147 pins over 0.9 ns on the sign-off's parasitics of r18 (ECO's own count) | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
-| Idle standard-cell power | at most 15% of full load | 9.9% (2.979 of 29.964 mW) (r25); 10.2% (r18) | 10.1% (3.122 of 30.887 mW) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r25, r24, r18) | 0.30% (5.45 mV) |
-| Global-route overflow | none | 0 (r25, r13, r11); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 1 met4 spacing fault at an SRAM pin, also the one DRC marker, LVS clean (r25): not met; 0 faults, DRC and LVS clean (r24, r18) | 0 faults; DRC and LVS clean |
-| Antenna | no violation | 0 nets (r25, r24, r18); 4 in r13 | 0 nets |
-| rtl check | every register matches | pass (r25, r18, r13); 46 registers in r11 | pass |
-| Region density | about 55% | on the final database spine 58.7%, east gap 63.9%, west gap 53.0% (r25), after placement 55.0% and 61.5%; spine 59.3%, east gap 64.5%, west gap 56.0% (r24): not met | as its base |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r27 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
+| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r27); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r27); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.279 ns |
+| Shift mode, setup at ss | no negative slack | +0.783 ns (r27); +0.967 ns (r25); +0.512 ns (r24) | +1.181 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r27); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r27); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r27); 126.8 ps (r25); 167.2 ps in r23 | pass, 130.1 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r27); 0.479 ns (r25) | 0.602 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r27); 3.337 ns (r25) | 3.448 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r27); 0.198 ns (r25) | 0.222 ns worst at the sinks |
+| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r27, r25); 0.045% (r24) | 0.043%, no hold buffer added |
+| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r27); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r27); 9.9% (r25) | 10.1% (3.122 of 30.887 mW) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r27, r25, r24) | 0.30% (5.45 mV) |
+| Global-route overflow | none | 0 (r26, whose global route r27 kept; r25); 3,114 edges in r12 | no global route of its own |
+| Routing | no violation | 0 faults, DRC and LVS clean (r27); 1 met4 spacing fault at an SRAM pin, also the one DRC marker (r25) | 0 faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r27, r25, r24); 4 in r13 | 0 nets |
+| rtl check | every register matches | pass (r27, r25, r13); 46 registers in r11 | pass |
+| Region density | about 55% | on the final database spine 58.8%, east gap 63.8%, west gap 52.4% (r27), after placement 55.0% and 61.5% (r26); spine 59.3%, east gap 64.5% (r24): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r25); 6,179 flops (r18) | not run |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r27, r25); 6,179 flops (r18) | not run |
 | Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r25 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
-| Mutants | 85% all, 70% control | 96.7% and 85.0% (r25 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r27 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
+| Mutants | 85% all, 70% control | 96.7% and 85.0% (r27 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
 
 ## RTL freeze
 
@@ -276,8 +265,21 @@ Open items stand in signoff/pending. Known weaknesses:
   session. Run r25 reached GDS in about four hours at 8 threads (detailed
   route 46 minutes, the three post-route passes 2 hours 7 minutes), and its
   base sign-off and own checks, run side by side, took about 35 minutes.
-  The three-pass ECO took about 4 hours on the r18 base (r22) and has not
-  run on r25. The stages restart from the first whose inputs changed in
-  content, so such a run can go on from a kept build folder.
+  In r26 the first two passes took 71 and 74 minutes, and in r27 the third
+  pass 17 minutes and the sign-off 21 minutes. The three-pass ECO took about
+  4 hours on the r18 base (r22). The stages restart from the first whose
+  inputs changed in content, so such a run can go on from a kept build
+  folder.
+- The global route can lead an SRAM read net round a met4 column above the
+  macro edge that the neighbouring read nets fill, and repair does not see
+  it, because it judges the net by its Steiner estimate. The second and
+  third post-route passes relay such nets after the fact (r26: two nets).
+  The cause, the capacity of the gcell row at the macro edge, is not
+  changed, so a later route can show it on other nets.
+- The repair and patch steps of the post-route passes and the final stage
+  act only on what a route leaves. In r27 the third pass buffered no stuck
+  net and found no read-net detour, and its route left no met4 notch at an
+  SRAM pin, so those steps changed nothing there. They stay in the flow,
+  since earlier routes needed them (r18, r26 and r25).
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
