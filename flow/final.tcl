@@ -6,6 +6,31 @@ source flow/setup.tcl
 open_stage post3
 
 # ------------------------------------------------------------------------------
+# Diode names
+# ------------------------------------------------------------------------------
+# The antenna repair names a new diode by the count of diodes in the design.
+# The third pass can remove diodes, and the gap in the numbers then makes the
+# next repair, in the flight ECO, reuse a name that exists and stop with a
+# segmentation fault (r27). The highest-numbered diodes take the missing
+# numbers here, in a session of their own, because the router keeps the
+# names that it first read and a rename within a routed session stops it
+# (DRT-0297).
+set block   [ord::get_db_block]
+set numbers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { dict set numbers $number $inst }
+}
+set highest [lsort -integer -decreasing [dict keys $numbers]]
+set renamed 0
+for {set number 1} {$number <= [dict size $numbers]} {incr number} {
+    if {[dict exists $numbers $number]} continue
+    set top [lindex $highest $renamed]
+    [dict get $numbers $top] rename ANTENNA_$number
+    incr renamed
+}
+puts "final: [dict size $numbers] diodes, $renamed renamed to close the gaps in their numbers"
+
+# ------------------------------------------------------------------------------
 # Tie nets and SRAM pin patches
 # ------------------------------------------------------------------------------
 source flow/pin_patches.tcl

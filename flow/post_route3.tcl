@@ -46,32 +46,11 @@ proc post_pass_prepare {} {
 # pass relaid it 62 um shorter, which made five loads. Such a net loses its
 # diodes and is relaid like a detour, and antenna rounds add back what its
 # new wire needs, at most three.
-#
-# The antenna repair names a new diode by the count of diodes in the design,
-# so the highest-numbered diodes take the names of the removed ones. With a
-# gap in the numbers, the repair of r27's flight ECO made a name that
-# existed and stopped with a segmentation fault.
 set sram_max_fanout 4
-
-proc close_diode_names {freed} {
-    global block
-    set numbers {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { lappend numbers $number }
-    }
-    set numbers [lsort -integer -decreasing $numbers]
-    foreach slot [lsort -integer $freed] {
-        set top [lindex $numbers 0]
-        if {$top eq "" || $top < $slot} break
-        set numbers [lrange $numbers 1 end]
-        [$block findInst ANTENNA_$top] rename ANTENNA_$slot
-    }
-}
 
 proc strip_read_diodes {} {
     global block sram_max_fanout
     set nets {}
-    set freed {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
@@ -86,14 +65,10 @@ proc strip_read_diodes {} {
             if {![llength $diodes]} continue
             puts [format "post_route: %s/%s has %d loads, %d diodes removed" [$inst getName] \
                       [[$iterm getMTerm] getName] [expr {[llength [$net getITerms]] - 1}] [llength $diodes]]
-            foreach diode $diodes {
-                if {[regexp {^ANTENNA_(\d+)$} [$diode getName] -> number]} { lappend freed $number }
-                odb::dbInst_destroy $diode
-            }
+            foreach diode $diodes { odb::dbInst_destroy $diode }
             lappend nets $net
         }
     }
-    close_diode_names $freed
     return $nets
 }
 
