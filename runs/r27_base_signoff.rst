@@ -88,10 +88,38 @@ Table 1 gives the figures against r26.
                                       pending rows)
    ================================== ================= =================
 
+Flight ECO
+==========
+
+The flight ECO (``make eco`` at 8 threads, on the sign-off parasitics of
+this run) started from 39 pins over 0.9 ns and setup at +0.202 ns, and its
+first pass stopped with a segmentation fault in its first antenna round,
+after 23 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 23 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...)
+
+The third pass of this run had removed ``ANTENNA_2032`` to ``ANTENNA_2035``,
+which left 7,588 diodes numbered up to 7,592. The antenna repair names a
+new diode by the count of diodes in the design, so its first new name,
+``ANTENNA_7589``, already existed, the instance was not created, and the
+repair read the box of a missing instance. Commit 2665814 gave the
+removed names to the highest-numbered diodes within the third pass, but
+that pass's router keeps the names that it first read, and its next route
+stopped (``[ERROR DRT-0297] inst ANTENNA_7589 not found in db``). Commit
+965b33e closes the gaps at the start of the final stage instead, in a
+session of its own, and run r28 rebuilt the final stage from this run's
+third pass with it. A repair within the third pass after such a removal
+would still meet a used name, and in this run the relaid net needed no
+diode, so no repair ran there.
+
 Not run
 =======
 
 This run was not built from a clean checkout. It used the kept stages of
-r25 (synthesis) and r26 (floorplan to second pass). The flight ECO of this
-base was started after the sign-off and had not finished when this record
-was written, so no flight figure of the current RTL exists yet.
+r25 (synthesis) and r26 (floorplan to second pass). No flight revision of
+it exists.

@@ -49,6 +49,7 @@ its figures at the slow corner. Each run has a record beside this file.
    r25   e50dd0e (27) GDS, sign-off  +0.227   0          +0.062   0         1     90,405 cells, 574,001 um2 (28)
    r26   b9214ed (29) GDS, sign-off  +0.202   0          +0.066   0         0     90,710 cells, 574,831 um2 (28)
    r27   44cfa46 (30) GDS, sign-off  +0.202   0          +0.066   0         0     90,706 cells, 574,821 um2 (28)
+   r28   965b33e (31) GDS, sign-off  +0.202   0          +0.066   0         0     90,706 cells, 574,821 um2 (28)
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -122,9 +123,12 @@ the sign-off command, DRC as its routing faults; SIGNOFF FAIL only on the
 two pending rows of r25 that no longer matched a fault. (30) The third
 pass and the final stage of commit 44cfa46 on the second pass of r26, and
 the base sign-off; WNS, TNS and hold from the sign-off command, DRC as its
-routing faults; SIGNOFF PASS.
+routing faults; SIGNOFF PASS; its flight ECO stopped in its first pass
+(segmentation fault in the antenna repair). (31) The final stage of commit
+965b33e on the third pass of r27, and the base sign-off; WNS, TNS and hold
+from the sign-off command, DRC as its routing faults; SIGNOFF PASS.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18, r20 and r22 to r27 from the sign-off command on the routed and
+r16, r18, r20 and r22 to r28 from the sign-off command on the routed and
 extracted database, and of r21 from the kit's max rules.

@@ -13,16 +13,18 @@ eight OpenRAM SRAMs, at 79 MHz.
 The current RTL (commit d55211e) latches the burst fields, C and the error
 bits at the edge of their own transfer, as the Interface Specification,
 section 2.2 and Tables 4 and 7, requires. Its engineering-model revision,
-run r27, gives **SIGNOFF PASS** for `capoeira_cr` in both modes: setup
+run r28, gives **SIGNOFF PASS** for `capoeira_cr` in both modes: setup
 +0.202 ns (func) and +0.783 ns (shift) at ss, hold +0.066 ns at ff, no slew,
 load or fanout over its limit, no routing fault, DRC and LVS clean,
 antennas, equivalence, the rtl check, IR 0.30%, the gate-level runs,
-coverage and mutants (runs/r27_base_signoff.rst). Every own check passed on
-it. It was not built from a clean checkout: run r25 built the synthesis
+coverage and mutants (runs/r28_base_diode_names.rst). Every own check
+passed on it. Its layout is that of r27, pictured above, which gave the
+same figures and SIGNOFF PASS, with the diode numbers closed in the final
+stage. It was not built from a clean checkout: run r25 built the synthesis
 from an empty build folder, run r26 the floorplan to the second post-route
-pass in that folder, and r27 the third pass and the final stage, each
-stage from the files of the commit that the run record names. The figures
-in the table below come from r27 unless another run is named.
+pass in that folder, r27 the third pass and r28 the final stage, each stage
+from the files of the commit that the run record names. The figures in the
+table below come from r28 unless another run is named.
 
 Runs r25 and r26 found faults of the flow that the current files mend. A
 repeater that repair resized beside a capture flop was moved 450 um out of
@@ -34,16 +36,20 @@ net). The antenna diodes of such a detour are removed with it, since they
 took one SRAM output to five loads against a limit of four (commit
 44cfa46). A met4 notch between a jog and an SRAM pin is filled in the final
 stage (commit b9214ed, tried on r25, where it removed the last DRC marker).
+The final stage closes the gaps that removed diodes leave in the diode
+numbers, since the antenna repair names a new diode by their count and the
+flight ECO of r27 stopped on a name that existed (commit 965b33e).
 Runs r25 and r26 gave SIGNOFF FAIL, and r26 failed only on the pending rows
 of r25 that no longer matched a fault.
 
 No base meets one target of the plan: the spine and the east gap are placed
-above the planned 55% (58.8% and 63.8% on the final database of r27), after
+above the planned 55% (58.8% and 63.8% on the final database of r28), after
 three floorplans (r11 to r13) that could not bring them down inside the
 frozen outline.
 
 The flight revision of the current RTL has not been built or signed off,
-so Release 1.0 has not been made. The flight figures below come from trial
+so Release 1.0 has not been made. Its ECO stopped in its first pass on r27
+(the diode names above) and was running on r28 when this was written. The flight figures below come from trial
 r22, the three-pass ECO of commit ff5de96 on a copy of the r18 base of the
 RTL of commit cc10aed. It gave **SIGNOFF FAIL** for `capoeira_cr_flight` on
 four pins over 0.9 ns (worst 0.979 ns) on two long nets and on three stale
@@ -57,8 +63,8 @@ signoff/pending with its figure and cause, and runs/ has the records.
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/runs.rst). Run r27 is the
-signed-off base of the current RTL (commit d55211e, flow of commit 44cfa46),
+Each figure names the run that gave it (runs/runs.rst). Run r28 is the
+signed-off base of the current RTL (commit d55211e, flow of commit 965b33e),
 and r25 its first base; r24 and r18 are bases of the RTL of commit cc10aed.
 Flight figures come from trial r22, the flight ECO of commit ff5de96 on a
 copy of the r18 base, its sign-off with the configuration of the same commit,
@@ -66,30 +72,30 @@ and its own checks. No flight revision of the current RTL has been built.
 
 | Target | Specification | Base | Flight (trial r22) |
 |---|---|---|---|
-| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r27 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r27); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r27); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.279 ns |
-| Shift mode, setup at ss | no negative slack | +0.783 ns (r27); +0.967 ns (r25); +0.512 ns (r24) | +1.181 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r27); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r27); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r27); 126.8 ps (r25); 167.2 ps in r23 | pass, 130.1 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r27); 0.479 ns (r25) | 0.602 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r27); 3.337 ns (r25) | 3.448 ns |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r27); 0.198 ns (r25) | 0.222 ns worst at the sinks |
-| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r27, r25); 0.045% (r24) | 0.043%, no hold buffer added |
-| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r27); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
-| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r27); 9.9% (r25) | 10.1% (3.122 of 30.887 mW) |
-| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r27, r25, r24) | 0.30% (5.45 mV) |
-| Global-route overflow | none | 0 (r26, whose global route r27 kept; r25); 3,114 edges in r12 | no global route of its own |
-| Routing | no violation | 0 faults, DRC and LVS clean (r27); 1 met4 spacing fault at an SRAM pin, also the one DRC marker (r25) | 0 faults; DRC and LVS clean |
-| Antenna | no violation | 0 nets (r27, r25, r24); 4 in r13 | 0 nets |
-| rtl check | every register matches | pass (r27, r25, r13); 46 registers in r11 | pass |
-| Region density | about 55% | on the final database spine 58.8%, east gap 63.8%, west gap 52.4% (r27), after placement 55.0% and 61.5% (r26); spine 59.3%, east gap 64.5% (r24): not met | as its base |
+| Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r28 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
+| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r28); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r28); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.279 ns |
+| Shift mode, setup at ss | no negative slack | +0.783 ns (r28); +0.967 ns (r25); +0.512 ns (r24) | +1.181 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r28); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r28); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r28); 126.8 ps (r25); 167.2 ps in r23 | pass, 130.1 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r28); 0.479 ns (r25) | 0.602 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r28); 3.337 ns (r25) | 3.448 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r28); 0.198 ns (r25) | 0.222 ns worst at the sinks |
+| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r28, r25); 0.045% (r24) | 0.043%, no hold buffer added |
+| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r28); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r28); 9.9% (r25) | 10.1% (3.122 of 30.887 mW) |
+| Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r28, r25, r24) | 0.30% (5.45 mV) |
+| Global-route overflow | none | 0 (r26, whose global route r28 kept; r25); 3,114 edges in r12 | no global route of its own |
+| Routing | no violation | 0 faults, DRC and LVS clean (r28); 1 met4 spacing fault at an SRAM pin, also the one DRC marker (r25) | 0 faults; DRC and LVS clean |
+| Antenna | no violation | 0 nets (r28, r25, r24); 4 in r13 | 0 nets |
+| rtl check | every register matches | pass (r28, r25, r13); 46 registers in r11 | pass |
+| Region density | about 55% | on the final database spine 58.8%, east gap 63.8%, west gap 52.4% (r28), after placement 55.0% and 61.5% (r26); spine 59.3%, east gap 64.5% (r24): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r27, r25); 6,179 flops (r18) | not run |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r28, r25); 6,179 flops (r18) | not run |
 | Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
-| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r27 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
-| Mutants | 85% all, 70% control | 96.7% and 85.0% (r27 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
+| Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r28 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
+| Mutants | 85% all, 70% control | 96.7% and 85.0% (r28 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
 
 ## RTL freeze
 
@@ -276,6 +282,12 @@ Open items stand in signoff/pending. Known weaknesses:
   third post-route passes relay such nets after the fact (r26: two nets).
   The cause, the capacity of the gcell row at the macro edge, is not
   changed, so a later route can show it on other nets.
+- The third pass removes the antenna diodes of a read net over the SRAM
+  fanout limit, and the final stage then closes the gap in the diode
+  numbers. An antenna repair within the third pass after such a removal
+  would still name a diode that exists and stop, because the router of
+  that session keeps the names that it read, so the numbers cannot be
+  closed there. In r27 the relaid net needed no diode and no repair ran.
 - The repair and patch steps of the post-route passes and the final stage
   act only on what a route leaves. In r27 the third pass buffered no stuck
   net and found no read-net detour, and its route left no met4 notch at an
