@@ -439,7 +439,8 @@ even length 2t = L - 1. A parabola through the three bin powers
 assumes another window shape and is off by up to a quarter of a bin for a full
 burst. In fixed point, the reference model's accuracy test
 holds F within 0.01 bin of the tone and P within 0.5 degree of its phase at
-sample 0, for noise-free QPSK bursts of 64 to 1,024 samples.
+sample 0, for noise-free QPSK bursts of 64 to 1,024 samples of magnitude
+1,900, with soft symbols of +-90 in each component.
 
 Derotation
 ----------
