@@ -480,10 +480,16 @@ if {$eco_pass < $last_pass} {
 source flow/pin_patches.tcl
 puts "flight_eco: [relay_tie_routes flight_eco] tie nets relaid at the sample banks' west pins"
 patch_macro_pins $pass_dir/pin_markers.rpt flight_eco
+write_db $eco_dir/routed.odb
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
+# The tie cells' padding served the ECO's legalization and is dropped here, as
+# in the base's final stage. The router's antenna repair places diodes without
+# it, and run r29 stopped at this check on a diode of the base beside a conb_1
+# (ANTENNA_7277), which the base's DRC had passed.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
