@@ -19,10 +19,10 @@ gds   = "$build/eco/eco.gds"
 # Frozen against the base
 # ==============================================================================
 # Start cells whose names follow are the synthesised gates and the buffers of
-# the base's repair stages, which the ECO may resize or move locally. Macros,
-# flops, clock gates and tree cells have names outside these patterns. An
-# entry that matches no change fails the check, so the list follows the
-# changes that scripts/eco_changes.tcl lists for the ECO in hand.
+# the base's repair stages and input ports, which the ECO may resize or move
+# locally. Macros, flops, clock gates and tree cells have names outside these
+# patterns. An entry that matches no change fails the check, so the list
+# follows the changes that scripts/eco_changes.tcl lists for the ECO in hand.
 [frozen]
 start  = "$build/final/final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -30,7 +30,7 @@ except = [
     "_*_",                          # synthesised gates, resized or moved locally
     "place*",                       # placement buffers, resized or moved locally
     "wire*",                        # long-wire buffers, resized or moved locally
-    "load_slew*",                   # post-route slew buffers, resized or moved locally
+    "input*",                       # port input buffers, resized or moved locally
 ]
 reason = "the flight ECO repairs hold and transition by resizing these cells and legalizing them within 50 um, as the flight revision allows"
 

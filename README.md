@@ -24,7 +24,10 @@ stage. It was not built from a clean checkout: run r25 built the synthesis
 from an empty build folder, run r26 the floorplan to the second post-route
 pass in that folder, r27 the third pass and r28 the final stage, each stage
 from the files of the commit that the run record names. The figures in the
-table below come from r28 unless another run is named.
+table below come from r28 unless another run is named. Its flight
+revision, run r29, gives **SIGNOFF PASS** for `capoeira_cr_flight`
+(runs/r29_flight_eco.rst), but one own check of it fails, so the flight
+revision is not signed off.
 
 Runs r25 and r26 found faults of the flow that the current files mend. A
 repeater that repair resized beside a capture flop was moved 450 um out of
@@ -47,44 +50,43 @@ above the planned 55% (58.8% and 63.8% on the final database of r28), after
 three floorplans (r11 to r13) that could not bring them down inside the
 frozen outline.
 
-The flight revision of the current RTL has not been built or signed off,
-so Release 1.0 has not been made. Its ECO stopped in its first pass on r27
-(the diode names above) and was running on r28 when this was written. The flight figures below come from trial
-r22, the three-pass ECO of commit ff5de96 on a copy of the r18 base of the
-RTL of commit cc10aed. It gave **SIGNOFF FAIL** for `capoeira_cr_flight` on
-four pins over 0.9 ns (worst 0.979 ns) on two long nets and on three stale
-pending rows. Setup (+0.279 ns at ss), hold at 60 ps (+0.028 ns at ff),
-antennas, routing, DRC, LVS, the frozen check, equivalence with the base
-RTL, IR and the bench passed, and the own change count passed with 904
-changed instances against 2,706. The ECO now gives a long net a strong
-driver or splits it instead of buffering its loads (eco/long_nets.tcl),
-which has run only in a trial of its last pass. Every miss stands in
-signoff/pending with its figure and cause, and runs/ has the records.
+The flight revision of the current RTL is run r29, the three-pass ECO on
+the r28 base. It gives **SIGNOFF PASS** for `capoeira_cr_flight`: setup
++0.270 ns at ss, hold with 60 ps +0.049 ns at ff, no pin over 0.9 ns, no
+routing fault, DRC and LVS clean, the frozen check, equivalence with the
+base RTL, IR, the bench, coverage and mutants. Its own change count fails:
+2,169 changed instances against 2,721 allowed, but nine gates moved more
+than 50 um in x or 20 um in y from their base place (worst 52.44 um in x,
+38.08 um in y). Some moved that far within one pass, most likely in the
+placement of antenna diodes with the base cells unlocked, and the moves of
+successive passes add up. That miss stands in signoff/pending, so
+Release 1.0 has not been made. The third pass of r29 stopped once at the
+placement check on a diode of the base beside a tie cell and was run again
+by hand after the fix (commit d262feb), as its record says.
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Run r28 is the
 signed-off base of the current RTL (commit d55211e, flow of commit 965b33e),
 and r25 its first base; r24 and r18 are bases of the RTL of commit cc10aed.
-Flight figures come from trial r22, the flight ECO of commit ff5de96 on a
-copy of the r18 base, its sign-off with the configuration of the same commit,
-and its own checks. No flight revision of the current RTL has been built.
+Flight figures come from run r29, the flight ECO of commit d262feb on the
+r28 base, its sign-off and its own checks.
 
-| Target | Specification | Base | Flight (trial r22) |
+| Target | Specification | Base | Flight (r29) |
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r28 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r28); 80,327 and 90,212 (r18) | r18 base plus 189 buffers and 272 diodes, 356 cells resized; 90,673 placed (583,347 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r28); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.279 ns |
-| Shift mode, setup at ss | no negative slack | +0.783 ns (r28); +0.967 ns (r25); +0.512 ns (r24) | +1.181 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r28); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.028 ns at ff, +0.194 ns at ss, with 60 ps |
-| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r28); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 4 pins over 0.9 ns at ss on two long nets, worst 0.979 ns: not met |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r28); 126.8 ps (r25); 167.2 ps in r23 | pass, 130.1 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r28); 0.479 ns (r25) | 0.602 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r28); 3.337 ns (r25) | 3.448 ns |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r28); 0.198 ns (r25) | 0.222 ns worst at the sinks |
-| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r28, r25); 0.045% (r24) | 0.043%, no hold buffer added |
-| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r28); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 904 changed of 2,706 allowed, largest move 45.1 um: own check passed |
-| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r28); 9.9% (r25) | 10.1% (3.122 of 30.887 mW) |
+| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r28); 80,327 and 90,212 (r18) | r28 base plus 360 buffers and 304 diodes, 1,024 cells resized; 91,370 placed (583,089 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r28); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.270 ns |
+| Shift mode, setup at ss | no negative slack | +0.783 ns (r28); +0.967 ns (r25); +0.512 ns (r24) | +0.906 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r28); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.049 ns at ff, +0.387 ns at ss, with 60 ps |
+| Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r28); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 0 pins over 0.9 ns at ss, no load or fanout over its limit |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r28); 126.8 ps (r25); 167.2 ps in r23 | pass, 131.3 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r28); 0.479 ns (r25) | 0.459 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r28); 3.337 ns (r25) | 3.409 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r28); 0.198 ns (r25) | 0.208 ns worst at the sinks |
+| Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r28, r25); 0.045% (r24) | 0.010%, no hold buffer added |
+| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r28); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 2,169 changed of 2,721 allowed, 9 moves beyond 50 um in x or 20 um in y (worst 52.44 um, 38.08 um): own check failed |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r28); 9.9% (r25) | 9.8% (3.020 of 30.783 mW) |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r28, r25, r24) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r26, whose global route r28 kept; r25); 3,114 edges in r12 | no global route of its own |
 | Routing | no violation | 0 faults, DRC and LVS clean (r28); 1 met4 spacing fault at an SRAM pin, also the one DRC marker (r25) | 0 faults; DRC and LVS clean |
@@ -195,12 +197,10 @@ the kit's max rules, and the sign-off found 9. The ECO now runs three passes
 (`make eco` builds build/eco1/, build/eco2/ and build/eco/), frees only the
 kinds of cell that repair makes or sizes, keeps resized cells in place when
 it clears blockages, gives up changes that find no site within the local
-move, and makes the base's pin patches again. Trial r22 ran that version on
-a copy of the r18 base in 4 hours 9 minutes at 7 threads: 147, 22 and 17
-pins over 0.9 ns before its passes, and four left at sign-off on two long
-nets, whose loads each pass had buffered to no effect. The ECO now gives
-such a net a strong driver or a buffer halfway along it, and its last
-report extracts with the sign-off's rules.
+move, gives a long net a strong driver or a buffer halfway along it, and
+makes the base's pin patches again. On the r28 base (run r29, 8 threads)
+its passes took 43, 25 and 65 minutes and found 39, 13 and 0 pins over
+0.9 ns before repair, and the sign-off found none.
 flow/views.sh wrote every view of the r18 base and of the r20 flight
 database outside `make signoff` (r20 record).
 
@@ -244,7 +244,8 @@ Open items stand in signoff/pending. Known weaknesses:
   106 fF to 577 fF). With it mended, its second pass started from 24 pins
   over 0.9 ns instead of 233 and ended at 8 (r20). Nets that a pass does not
   repair can still lengthen in its route, so the ECO now runs a third pass
-  (r22: 17 pins before it, 4 at sign-off).
+  (r22: 17 pins before it, 4 at sign-off; r29: none before it or at
+  sign-off).
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
@@ -273,7 +274,8 @@ Open items stand in signoff/pending. Known weaknesses:
   base sign-off and own checks, run side by side, took about 35 minutes.
   In r26 the first two passes took 71 and 74 minutes, and in r27 the third
   pass 17 minutes and the sign-off 21 minutes. The three-pass ECO took about
-  4 hours on the r18 base (r22). The stages restart from the first whose
+  4 hours on the r18 base (r22) and 2 hours 20 minutes on the r28 base
+  (r29), and the flight sign-off 21 minutes. The stages restart from the first whose
   inputs changed in content, so such a run can go on from a kept build
   folder.
 - The global route can lead an SRAM read net round a met4 column above the
@@ -293,5 +295,16 @@ Open items stand in signoff/pending. Known weaknesses:
   net and found no read-net detour, and its route left no met4 notch at an
   SRAM pin, so those steps changed nothing there. They stay in the flow,
   since earlier routes needed them (r18, r26 and r25).
+- Each pass of the flight ECO legalizes within 25 x 10 um, and at most
+  50 x 20 um, from the pass's own start, and its antenna repair places
+  diodes with the base cells unlocked. In r29 nine gates ended more than
+  50 um in x or 20 um in y from their base place, five of them moved over
+  20 um in y within one pass, so the own change count fails. The ECO does
+  not yet hold the base cells during the antenna repair or measure a move
+  from the base's place.
+- Run again by hand from the same inputs, the third pass of r29 gave 83
+  cells back to the base in legalization where its first run gave none.
+  The cause was not found, so a rerun of the ECO may not repeat its result
+  exactly.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
