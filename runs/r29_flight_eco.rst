@@ -153,5 +153,14 @@ Not run
 =======
 
 The flight revision was not built from a clean checkout, and its third pass
-was run by hand after the fix as described above. The hand-off views of
-this revision were not written in this run.
+was run by hand after the fix as described above. The scan shift
+simulation was not run on the flight netlist.
+
+Hand-off views
+==============
+
+``make views THREADS=4`` then wrote every view of the r28 base and of this
+revision in build/views/ in about 10 minutes, each Liberty model in a
+session of its own corner. In the flight models the clock-to-output of
+``dec_out_valid`` (first table entry) reads 4.183 ns at ss, 2.242 ns at tt
+and 1.444 ns at ff. The views were not read by a top-level run.

@@ -201,8 +201,9 @@ move, gives a long net a strong driver or a buffer halfway along it, and
 makes the base's pin patches again. On the r28 base (run r29, 8 threads)
 its passes took 43, 25 and 65 minutes and found 39, 13 and 0 pins over
 0.9 ns before repair, and the sign-off found none.
-flow/views.sh wrote every view of the r18 base and of the r20 flight
-database outside `make signoff` (r20 record).
+`make views` wrote every view of the r28 base and of the r29 flight
+revision in about 10 minutes at 4 threads, outside `make signoff` (r29
+record).
 
 ## Open items
 
