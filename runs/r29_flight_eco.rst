@@ -108,7 +108,8 @@ Own checks
 ==========
 
 Table 2 gives the own checks of the flight revision (``make -k clock-report
-hold-buffer-area idle-power eco-changes REPORT_STAGE=eco``).
+hold-buffer-area idle-power eco-changes REPORT_STAGE=eco``, and
+``make scan-sim REPORT_STAGE=eco`` after the sign-off).
 
 .. table:: Table 2. Own checks on the r29 flight database
 
@@ -121,6 +122,7 @@ hold-buffer-area idle-power eco-changes REPORT_STAGE=eco``).
    Hold-buffer area               0.010%, no hold buffer added              pass
    Idle power                     9.8% (3.020 of 30.783 mW)                 pass
    Changed instances              2,169 against 2,721, 9 moves not local    fail
+   Scan shift, flight netlist     16 chains, 6,165 flops                    pass
    ============================== ========================================= ======
 
 The change count fails on nine synthesized gates near x 700 um, y 1,020 um
@@ -153,8 +155,7 @@ Not run
 =======
 
 The flight revision was not built from a clean checkout, and its third pass
-was run by hand after the fix as described above. The scan shift
-simulation was not run on the flight netlist.
+was run by hand after the fix as described above.
 
 Hand-off views
 ==============

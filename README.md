@@ -94,7 +94,7 @@ r28 base, its sign-off and its own checks.
 | rtl check | every register matches | pass (r28, r25, r13); 46 registers in r11 | pass |
 | Region density | about 55% | on the final database spine 58.8%, east gap 63.8%, west gap 52.4% (r28), after placement 55.0% and 61.5% (r26); spine 59.3%, east gap 64.5% (r24): not met | as its base |
 | Outline | die area at most 3,200,000 um2 | die 2,111.86 x 1,515.04 um (3,199,552 um2) | as its base |
-| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r28, r25); 6,179 flops (r18) | not run |
+| Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r28, r25); 6,179 flops (r18) | pass, 16 chains, 6,165 flops |
 | Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r28 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
 | Mutants | 85% all, 70% control | 96.7% and 85.0% (r28 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
