@@ -141,15 +141,28 @@ every instance) shows where they moved:
    moves beyond 50 x 20 um within a pass:  pass 1: 3   pass 2: 2   pass 3: 0
 
 Five moves within one pass exceed 20 um in y (up to 24.48 um, nine rows),
-more than the seven rows of the ECO's widest legalization, so a later step
-of those passes moved the cells. The antenna repair places its diodes with
-a legalization of up to 500 sites and 100 rows, and the ECO unlocks the
-base cells before it. Pass 1 put ``ANTENNA_7600`` at 736.0, 1030.88 um,
-beside the base places of ``_142528_`` and ``_142529_``. This is the likely
-step but was not confirmed by a replay. The moves of the three passes also
-add up, since each pass limits a move from its own start. The ECO neither
-holds the base cells during the antenna repair nor measures a move from the
-base's place, and the miss stands in signoff/pending.
+more than the seven rows that one call of the ECO's widest legalization
+allows. The cells that kept their master and changed place between two
+databases number 190, 27 and 330, exactly the ECO's own counts of cells
+moved by legalization in each pass, so no later step, such as the antenna
+repair's diode placement, moved a cell that legalization had left in place.
+The legalizer is called five or six times a pass (four or five calls within
+25 x 10 um that fail, then one within 50 x 20 um). Since no single call can
+move a cell nine rows, a failed call evidently leaves the cells where it
+put them, and each call starts from the last one's result:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 54 sites horizontally, +/- 3 rows vertically.
+   [ERROR DPL-0036] Detailed placement failed.
+   flight_eco: 18424 more neighbouring cells freed within 1 bins
+   ...
+   [INFO DPL-0005] Max displacement: +/- 108 sites horizontally, +/- 7 rows vertically.
+
+The moves of these calls add up within a pass, and the moves of the three
+passes add up again, since each pass starts from the last one's database.
+The ECO never measures a move from the base's place. The miss stands in
+signoff/pending.
 
 Not run
 =======

@@ -57,9 +57,9 @@ routing fault, DRC and LVS clean, the frozen check, equivalence with the
 base RTL, IR, the bench, coverage and mutants. Its own change count fails:
 2,169 changed instances against 2,721 allowed, but nine gates moved more
 than 50 um in x or 20 um in y from their base place (worst 52.44 um in x,
-38.08 um in y). Some moved that far within one pass, most likely in the
-placement of antenna diodes with the base cells unlocked, and the moves of
-successive passes add up. That miss stands in signoff/pending, so
+38.08 um in y). The ECO legalizes five or six times a pass and three
+passes in a row, each from where the last left the cells, so the moves add
+up. That miss stands in signoff/pending, so
 Release 1.0 has not been made. The third pass of r29 stopped once at the
 placement check on a diode of the base beside a tie cell and was run again
 by hand after the fix (commit d262feb), as its record says.
@@ -296,13 +296,13 @@ Open items stand in signoff/pending. Known weaknesses:
   net and found no read-net detour, and its route left no met4 notch at an
   SRAM pin, so those steps changed nothing there. They stay in the flow,
   since earlier routes needed them (r18, r26 and r25).
-- Each pass of the flight ECO legalizes within 25 x 10 um, and at most
-  50 x 20 um, from the pass's own start, and its antenna repair places
-  diodes with the base cells unlocked. In r29 nine gates ended more than
-  50 um in x or 20 um in y from their base place, five of them moved over
-  20 um in y within one pass, so the own change count fails. The ECO does
-  not yet hold the base cells during the antenna repair or measure a move
-  from the base's place.
+- The flight ECO calls the legalizer five or six times a pass, within
+  25 x 10 um and last within 50 x 20 um, and a failed call leaves the
+  cells where it put them. Each call and each of the three passes starts
+  from the last one's result, so moves add up, and in r29 nine gates ended
+  more than 50 um in x or 20 um in y from their base place (up to 24.48 um
+  in y within one pass). The own change count fails on them. The ECO does
+  not yet measure a move from the base's place.
 - Run again by hand from the same inputs, the third pass of r29 gave 83
   cells back to the base in legalization where its first run gave none.
   The cause was not found, so a rerun of the ECO may not repeat its result
