@@ -267,11 +267,47 @@ foreach radius {1 2 4} {
 }
 # A last try takes the whole local move in one pass. In the trial on the r15
 # base, seven cells of a dense patch found no site within 25 x 10 um.
+# A failed call leaves the cells where it put them, and each pass starts from
+# the last one's database, so moves add up over calls and passes. In run r29
+# nine gates ended up to 52 um in x and 38 um in y from their base place. A
+# cell beyond the local move from its base place therefore counts as failed.
+set base_places_file $build_dir/eco1/base_places.txt
+if {$eco_pass == 1} {
+    set channel [open $base_places_file w]
+    dict for {name entry} $start_cells { puts $channel [list $name {*}[lrange $entry 1 2]] }
+    close $channel
+}
+set base_places {}
+set channel [open $base_places_file]
+while {[gets $channel line] >= 0} { dict set base_places [lindex $line 0] [lrange $line 1 2] }
+close $channel
+
+proc far_from_base {} {
+    global block base_places dbu
+    set far {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $base_places $name]} continue
+        lassign [dict get $base_places $name] x0 y0
+        lassign [$inst getLocation] x y
+        if {abs($x - $x0) > 50 * $dbu || abs($y - $y0) > 20 * $dbu} { lappend far $name $name }
+    }
+    return $far
+}
+
 proc legalize_local {} {
     utl::teeStringBegin
     set legal [expr {![catch {detailed_placement -max_displacement {50 20}}]}]
     set log [utl::teeStringEnd]
-    return [list $legal [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]]
+    set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]
+    set far [far_from_base]
+    if {[llength $far] > 0} {
+        puts "flight_eco: [expr {[llength $far] / 2}] cells beyond the local move from their base place"
+        set legal 0
+        lappend failed {*}$far
+    }
+    return [list $legal $failed]
 }
 lassign [legalize_local] legal failed
 

@@ -164,6 +164,27 @@ passes add up again, since each pass starts from the last one's database.
 The ECO never measures a move from the base's place. The miss stands in
 signoff/pending.
 
+After the run
+=============
+
+The ECO now writes the base's places in its first pass and, after each last
+try of legalization, counts every cell beyond 50 x 20 um from its base
+place as failed, so that its neighbourhood's changes are given up as for a
+cell without a site. A trial of the first pass up to the end of
+legalization on the r28 base (a copy of the script cut after legalization)
+gave:
+
+.. code-block:: text
+
+   flight_eco: 2 cells beyond the local move from their base place
+   flight_eco: 450 cells kept or taken back to the base for legalization
+   trial: 0 cells beyond the local move after legalization
+
+In the same trial the last try of legalization failed on one cell before
+the check had found anything, where r29's first pass succeeded at that
+call, so the 450 cells given back are not due to the check alone. The whole
+ECO has not run with the check.
+
 Not run
 =======
 

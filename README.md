@@ -301,11 +301,17 @@ Open items stand in signoff/pending. Known weaknesses:
   cells where it put them. Each call and each of the three passes starts
   from the last one's result, so moves add up, and in r29 nine gates ended
   more than 50 um in x or 20 um in y from their base place (up to 24.48 um
-  in y within one pass). The own change count fails on them. The ECO does
-  not yet measure a move from the base's place.
+  in y within one pass). The own change count fails on them. The ECO now
+  counts a cell beyond the local move from its base place as failed and
+  gives its neighbourhood's changes up (commit after d952c3b). That has
+  run only in a trial of the first pass's legalization on the r28 base,
+  which found 2 such cells and ended with none, and the whole ECO has not
+  run with it.
 - Run again by hand from the same inputs, the third pass of r29 gave 83
-  cells back to the base in legalization where its first run gave none.
-  The cause was not found, so a rerun of the ECO may not repeat its result
-  exactly.
+  cells back to the base in legalization where its first run gave none,
+  and a trial of the first pass's legalization failed its last try where
+  r29's succeeded. The legalizer's results vary between runs from the same
+  inputs at the same thread count, for a cause not found, so a rerun of
+  the ECO may not repeat its result exactly.
 - The cell count is about twice the plan's 38,000, because the derotator lanes
   and the peak search came out larger than planned.
