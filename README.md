@@ -303,7 +303,7 @@ Open items stand in signoff/pending. Known weaknesses:
   more than 50 um in x or 20 um in y from their base place (up to 24.48 um
   in y within one pass). The own change count fails on them. The ECO now
   counts a cell beyond the local move from its base place as failed and
-  gives its neighbourhood's changes up (commit after d952c3b). That has
+  gives its neighbourhood's changes up (commit b58a824). That has
   run only in a trial of the first pass's legalization on the r28 base,
   which found 2 such cells and ended with none, and the whole ECO has not
   run with it.
