@@ -52,6 +52,8 @@ its figures at the slow corner. Each run has a record beside this file.
    r28   965b33e (31) GDS, sign-off  +0.202   0          +0.066   0         0     90,706 cells, 574,821 um2 (28)
    r29   d262feb (32) flight ECO,    +0.270   0          +0.049   n/a       0     r28 base, 2,169 changed
                       sign-off
+   r30   b58a824 (33) flight ECO,    +0.188   0          +0.046   n/a       0     r28 base, 2,104 changed
+                      sign-off
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -134,9 +136,12 @@ stopped at the placement check and ran again by hand with the files of
 commit d262feb, and the flight sign-off; WNS, TNS and hold (at ff, with
 60 ps of uncertainty) from the sign-off command, DRC as its routing faults;
 SIGNOFF PASS; the own change count failed on 9 moves beyond the local
-move.
+move. (33) The eco stage of commit b58a824 on the r28 base (make eco in the
+kept build folder), and the flight sign-off; WNS, TNS and hold (at ff, with
+60 ps of uncertainty) from the sign-off command, DRC as its routing faults;
+SIGNOFF PASS, and every own check passed.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,
-r16, r18, r20 and r22 to r29 from the sign-off command on the routed and
+r16, r18, r20 and r22 to r30 from the sign-off command on the routed and
 extracted database, and of r21 from the kit's max rules.
