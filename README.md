@@ -25,9 +25,8 @@ from an empty build folder, run r26 the floorplan to the second post-route
 pass in that folder, r27 the third pass and r28 the final stage, each stage
 from the files of the commit that the run record names. The figures in the
 table below come from r28 unless another run is named. Its flight
-revision, run r29, gives **SIGNOFF PASS** for `capoeira_cr_flight`
-(runs/r29_flight_eco.rst), but one own check of it fails, so the flight
-revision is not signed off.
+revision, run r30, gives **SIGNOFF PASS** for `capoeira_cr_flight`
+(runs/r30_flight_eco.rst), and every own check passed on it.
 
 Runs r25 and r26 found faults of the flow that the current files mend. A
 repeater that repair resized beside a capture flop was moved 450 um out of
@@ -50,43 +49,46 @@ above the planned 55% (58.8% and 63.8% on the final database of r28), after
 three floorplans (r11 to r13) that could not bring them down inside the
 frozen outline.
 
-The flight revision of the current RTL is run r29, the three-pass ECO on
-the r28 base. It gives **SIGNOFF PASS** for `capoeira_cr_flight`: setup
-+0.270 ns at ss, hold with 60 ps +0.049 ns at ff, no pin over 0.9 ns, no
-routing fault, DRC and LVS clean, the frozen check, equivalence with the
-base RTL, IR, the bench, coverage and mutants. Its own change count fails:
-2,169 changed instances against 2,721 allowed, but nine gates moved more
-than 50 um in x or 20 um in y from their base place (worst 52.44 um in x,
-38.08 um in y). The ECO legalizes five or six times a pass and three
-passes in a row, each from where the last left the cells, so the moves add
-up. That miss stands in signoff/pending, so
-Release 1.0 has not been made. The third pass of r29 stopped once at the
-placement check on a diode of the base beside a tie cell and was run again
-by hand after the fix (commit d262feb), as its record says.
+The flight revision of the current RTL is run r30, the three-pass ECO of
+commit b58a824 on the r28 base. It gives **SIGNOFF PASS** for
+`capoeira_cr_flight`: setup +0.188 ns at ss, hold with 60 ps +0.046 ns at
+ff, no pin over 0.9 ns, no routing fault, DRC and LVS clean, the frozen
+check, equivalence with the base RTL, IR, the bench, coverage and mutants.
+It changed 2,104 instances against 2,721 allowed, and every move stays
+within 50 um in x and 20 um in y of the base place (largest 35.42 um and
+13.60 um). The run before it, r29, passed the sign-off but moved nine gates
+beyond that, because the ECO's legalization calls and passes each started
+from the last one's result. The ECO now measures every move from the base
+place (commit b58a824).
+
+Both revisions of the current RTL are thus signed off, each from a kept
+build folder (r25 to r28 for the base, r30 for the flight revision).
+Release 1.0 has not been made, because no single `make signoff` has built
+both from a clean checkout (see Open items).
 
 ## Targets and results
 
 Each figure names the run that gave it (runs/runs.rst). Run r28 is the
 signed-off base of the current RTL (commit d55211e, flow of commit 965b33e),
 and r25 its first base; r24 and r18 are bases of the RTL of commit cc10aed.
-Flight figures come from run r29, the flight ECO of commit d262feb on the
+Flight figures come from run r30, the flight ECO of commit b58a824 on the
 r28 base, its sign-off and its own checks.
 
-| Target | Specification | Base | Flight (r29) |
+| Target | Specification | Base | Flight (r30) |
 |---|---|---|---|
 | Iteration, full burst, LANES = 2 | at most 8,000 cycles | 7,358 cycles (r28 bench, r18 bench) | same RTL as its base; 7,358 cycles on its netlist |
-| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r28); 80,327 and 90,212 (r18) | r28 base plus 360 buffers and 304 diodes, 1,024 cells resized; 91,370 placed (583,089 um2) |
-| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r28); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.270 ns |
-| Shift mode, setup at ss | no negative slack | +0.783 ns (r28); +0.967 ns (r25); +0.512 ns (r24) | +0.906 ns |
-| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r28); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.049 ns at ff, +0.387 ns at ss, with 60 ps |
+| Size | about 38,000 instances (planned) | 80,306 synthesized cells; 90,706 placed with scan, tree, diodes and repair (574,821 um2) (r28); 80,327 and 90,212 (r18) | r28 base plus 358 buffers and 308 diodes, 1,017 cells resized; 91,372 placed (583,069 um2) |
+| Core clock, setup at ss 100 C | 79 MHz, no negative slack | +0.202 ns (r28); +0.227 ns (r25); +0.322 ns (r24); -0.585 ns (r16) | +0.188 ns |
+| Shift mode, setup at ss | no negative slack | +0.783 ns (r28); +0.967 ns (r25); +0.512 ns (r24) | +0.902 ns |
+| Hold | no negative slack at ff and ss, 40 ps base, 60 ps flight | +0.066 ns at ff, +0.406 ns at ss (r28); +0.062 ns at ff, +0.337 ns at ss (r25) | +0.046 ns at ff, +0.383 ns at ss, with 60 ps |
 | Max transition, core nets | 1.2 ns base, 0.9 ns flight | 0 pins over at ss, no load or fanout over its limit (r28); 3 pins over, worst 1.353 ns, and 2 SRAM outputs at 38.6 and 35.8 fF against 27.56 fF (r25) | 0 pins over 0.9 ns at ss, no load or fanout over its limit |
-| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r28); 126.8 ps (r25); 167.2 ps in r23 | pass, 131.3 ps |
-| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r28); 0.479 ns (r25) | 0.459 ns |
-| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r28); 3.337 ns (r25) | 3.409 ns |
-| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r28); 0.198 ns (r25) | 0.208 ns worst at the sinks |
+| Clock pins at tt (sign-off clocks check) | 150 ps | pass, worst 131.3 ps (r28); 126.8 ps (r25); 167.2 ps in r23 | pass, 130.7 ps |
+| Clock skew at ss, own report | 0.7 ns | 0.475 ns (r28); 0.479 ns (r25) | 0.478 ns |
+| Insertion delay at ss, own report | 3.5 ns | 3.338 ns (r28); 3.337 ns (r25) | 3.415 ns |
+| Clock-net transition (finding R3) | 0.9 ns at ss | 0.206 ns worst at the sinks (r28); 0.198 ns (r25) | 0.209 ns worst at the sinks |
 | Hold buffers | under 8% of cell area | 0.010% (60.1 um2) (r28, r25); 0.045% (r24) | 0.010%, no hold buffer added |
-| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r28); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 2,169 changed of 2,721 allowed, 9 moves beyond 50 um in x or 20 um in y (worst 52.44 um, 38.08 um): own check failed |
-| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r28); 9.9% (r25) | 9.8% (3.020 of 30.783 mW) |
+| Flight ECO workload (finding R3) | within 3% of instances | 12 nets over 0.9 ns on the flow's extraction, no hold endpoint within 20 ps, against 2,721 (r28); 27 nets in r18, where the ECO counted 147 pins over 0.9 ns on the sign-off's parasitics | 2,104 changed of 2,721 allowed, every move within 50 um in x and 20 um in y (largest 35.42 um, 13.60 um) |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.978 of 29.989 mW) (r28); 9.9% (r25) | 9.8% (3.019 of 30.775 mW) |
 | Static IR drop, met5 edge feeds | 2% in the block | 0.30% (5.45 mV) (r28, r25, r24) | 0.30% (5.45 mV) |
 | Global-route overflow | none | 0 (r26, whose global route r28 kept; r25); 3,114 edges in r12 | no global route of its own |
 | Routing | no violation | 0 faults, DRC and LVS clean (r28); 1 met4 spacing fault at an SRAM pin, also the one DRC marker (r25) | 0 faults; DRC and LVS clean |
@@ -97,7 +99,7 @@ r28 base, its sign-off and its own checks.
 | Scan shift through every chain | every chain flushed | pass, 16 chains, 6,165 flops (r28, r25); 6,179 flops (r18) | pass, 16 chains, 6,165 flops |
 | Four-state simulation of the RTL in Icarus (own check, reads no netlist) | no control output unknown after reset | pass on the RTL of commit d55211e | same RTL as the base |
 | Coverage | 90% lines and branches | 99.7% lines, 99.7% branches (r28 sign-off, r18 sign-off) | pass, 99.7% and 99.7% |
-| Mutants | 85% all, 70% control | 96.7% and 85.0% (r28 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 80.0% |
+| Mutants | 85% all, 70% control | 96.7% and 85.0% (r28 sign-off); 96.7% and 80.0% (r18 sign-off) | pass, 96.7% and 85.0% |
 
 ## RTL freeze
 
@@ -198,12 +200,15 @@ the kit's max rules, and the sign-off found 9. The ECO now runs three passes
 kinds of cell that repair makes or sizes, keeps resized cells in place when
 it clears blockages, gives up changes that find no site within the local
 move, gives a long net a strong driver or a buffer halfway along it, and
-makes the base's pin patches again. On the r28 base (run r29, 8 threads)
-its passes took 43, 25 and 65 minutes and found 39, 13 and 0 pins over
-0.9 ns before repair, and the sign-off found none.
+makes the base's pin patches again. It measures every move from the
+base's place, and a cell beyond the local move counts as one without a
+site. On the r28 base (run r30, 8 threads) its passes took about 38, 20
+and 45 minutes and found 39, 9 and 0 pins over 0.9 ns before repair, and
+the sign-off found none.
 `make views` wrote every view of the r28 base and of the r29 flight
-revision in about 10 minutes at 4 threads, outside `make signoff` (r29
-record).
+revision in about 10 minutes at 4 threads (r29 record), and
+`make views-flight` those of the r30 flight revision in about 4 minutes,
+outside `make signoff` (r30 record).
 
 ## Open items
 
@@ -245,8 +250,8 @@ Open items stand in signoff/pending. Known weaknesses:
   106 fF to 577 fF). With it mended, its second pass started from 24 pins
   over 0.9 ns instead of 233 and ended at 8 (r20). Nets that a pass does not
   repair can still lengthen in its route, so the ECO now runs a third pass
-  (r22: 17 pins before it, 4 at sign-off; r29: none before it or at
-  sign-off).
+  (r22: 17 pins before it, 4 at sign-off; r29 and r30: none before it
+  or at sign-off).
 - The flight ECO cannot place every change in one full patch at the east
   core edge (x 2,067 to 2,100 um, y 525 to 541 um) within the local move.
   It now gives the changes of that neighbourhood up (run r17), which leaves
@@ -275,8 +280,9 @@ Open items stand in signoff/pending. Known weaknesses:
   base sign-off and own checks, run side by side, took about 35 minutes.
   In r26 the first two passes took 71 and 74 minutes, and in r27 the third
   pass 17 minutes and the sign-off 21 minutes. The three-pass ECO took about
-  4 hours on the r18 base (r22) and 2 hours 20 minutes on the r28 base
-  (r29), and the flight sign-off 21 minutes. The stages restart from the first whose
+  4 hours on the r18 base (r22) and 1 hour 50 minutes to 2 hours
+  20 minutes on the r28 base (r30, r29), and the flight sign-off
+  21 minutes. The stages restart from the first whose
   inputs changed in content, so such a run can go on from a kept build
   folder.
 - The global route can lead an SRAM read net round a met4 column above the
@@ -298,15 +304,12 @@ Open items stand in signoff/pending. Known weaknesses:
   since earlier routes needed them (r18, r26 and r25).
 - The flight ECO calls the legalizer five or six times a pass, within
   25 x 10 um and last within 50 x 20 um, and a failed call leaves the
-  cells where it put them. Each call and each of the three passes starts
-  from the last one's result, so moves add up, and in r29 nine gates ended
-  more than 50 um in x or 20 um in y from their base place (up to 24.48 um
-  in y within one pass). The own change count fails on them. The ECO now
-  counts a cell beyond the local move from its base place as failed and
-  gives its neighbourhood's changes up (commit b58a824). That has
-  run only in a trial of the first pass's legalization on the r28 base,
-  which found 2 such cells and ended with none, and the whole ECO has not
-  run with it.
+  cells where it put them, so moves add up over calls and passes. In r29
+  nine gates ended more than 50 um in x or 20 um in y from their base
+  place. The ECO now measures each move from the base place after its
+  last try and gives a far cell's neighbourhood up (commit b58a824). In
+  r30 that gave 379 cells back in the first pass, and the largest move
+  was 35.42 um in x and 13.60 um in y.
 - Run again by hand from the same inputs, the third pass of r29 gave 83
   cells back to the base in legalization where its first run gave none,
   and a trial of the first pass's legalization failed its last try where
