@@ -54,6 +54,10 @@ its figures at the slow corner. Each run has a record beside this file.
                       sign-off
    r30   b58a824 (33) flight ECO,    +0.188   0          +0.046   n/a       0     r28 base, 2,104 changed
                       sign-off
+   r31   ac6ee32 (34) first post-    +0.239   n/a        n/a      0         571   as r26 through the
+                      route pass,                                                 detailed route
+                      clean
+                      checkout
    ===== ============ ============== ======== ========== ======== ========= ===== ==============================
 
 (1) The working tree before this commit, while the units were being
@@ -139,7 +143,9 @@ SIGNOFF PASS; the own change count failed on 9 moves beyond the local
 move. (33) The eco stage of commit b58a824 on the r28 base (make eco in the
 kept build folder), and the flight sign-off; WNS, TNS and hold (at ff, with
 60 ps of uncertainty) from the sign-off command, DRC as its routing faults;
-SIGNOFF PASS, and every own check passed.
+SIGNOFF PASS, and every own check passed. (34) make signoff from a clean
+checkout, ended in the second post-route pass; WNS after the first pass on
+the flow's extraction, DRC as the router's markers after that pass.
 
 WNS and TNS of r01 are unplaced (no wires), of r02 with placement parasitics and
 ideal clocks, of r03, r07 and r12 with global-route parasitics, and of r04, r08 to r14,

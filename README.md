@@ -231,7 +231,10 @@ Open items stand in signoff/pending. Known weaknesses:
   base sign-off and own checks, 1 hour 50 minutes to 2 hours 20 minutes of
   flight ECO on the r28 base (r30, r29) and 21 minutes of flight sign-off.
   The stages restart from the first whose inputs changed in content, so
-  such a run can go on from a kept build folder.
+  such a run can go on from a kept build folder. A clean checkout of
+  commit ac6ee32 rebuilt the r26 databases exactly through the detailed
+  route, and its first post-route pass differed in route detail with the
+  same figures (r31, ended in the second pass).
 - A failed legalizer call leaves the cells where it put them, and the
   legalizer's results vary between runs from the same inputs at the same thread count,
   for a cause not found. A rerun of the ECO may therefore not repeat its
