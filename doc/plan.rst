@@ -437,10 +437,10 @@ formula is exact for a noise-free tone at any L, to within the phase left by the
 offset (pi/1024 for each bin at even L). For odd L the table gives cos u at the
 even length 2t = L - 1. A parabola through the three bin powers
 assumes another window shape and is off by up to a quarter of a bin for a full
-burst. In fixed point, the reference model's accuracy test
-holds F within 0.01 bin of the tone and P within 0.5 degree of its phase at
-sample 0, for noise-free QPSK bursts of 64 to 1,024 samples of magnitude
-1,900, with soft symbols of +-90 in each component.
+burst. In fixed point, F is within 0.01 bin of the tone and P within 0.5 degree
+of its phase at sample 0 for noise-free QPSK bursts of 256 to 1,024 samples, and
+within 0.06 bin and 1 degree for 64 to 255 samples, at magnitude 1,900 with soft
+symbols of +-90 in each component.
 
 Derotation
 ----------
